@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in it, working concrete cases
+through it. Each row below is a case that failed on the plan as first written, with the fix that the
+plan and the specification now carry and the bench run or flow run that covers it. Bench runs are named
+by their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SRS in every second slot (or every 10th or 20th) keeps ``in_slot`` constant, so no window ever
+       closes. Nothing is reported, the written bits never clear and the sums run on across slots. The last
+       occasion before a pause is never reported either.
+     - high
+     - The block alternates its own window at each close. A close comes from an ``in_slot`` change, a
+       programmable idle time or a register command, and it ends the open subband so that its write-back
+       does not wait for a later sample.
+     - ``slot_constant`` (idle and command closes with constant ``in_slot``), ``workload`` (last window
+       closed by command and reported)
+   * - ``rpt_ready`` low in the cycle after a transfer. A report register that sees only the registered
+       ready loads the next word and loses the one on the pins, or sends a word twice.
+     - high
+     - ``rpt_ready`` drives the hold select of the 65 report output flops directly (about 0.42 ns), the one
+       exception to the pin-register rule. The selector sees a registered copy through a skid register.
+     - ``ready_random`` (ready random every cycle and long stalls, scoreboard for loss and duplicates,
+       hold assertion on valid and data)
+   * - One subband per symbol (symbol 4 then 5 on one address). The sum that must seed the new subband
+       exists only at the adder output, so a seed loaded a cycle ahead misses the last product, or the
+       seed select enters the 1,024-bit loop.
+     - medium
+     - A start on the same address continues the sum. It issues no seed read, and the ending subband
+       writes nothing back.
+     - ``subband_symbol`` (one subband per symbol back to back, A-B-A at 12 samples each)
+   * - The stage list had seven registers while the latency was stated as 8, so a bench built to one
+       number fails against RTL built to the other.
+     - medium
+     - Eight named registers, and the latency counted from the input pins to the beamspace pins (cycle c
+       in, cycle c + 8 out).
+     - every run checks latency 8 on every sample; ``workload`` prints ``beamspace_latency_cycles``, held
+       to at most 9 by a goal
+   * - A compute reset alone while ``cfg_ack`` is high clears the compute-side acknowledge, so the
+       still-raised request is served a second time and the port stays one acknowledge out of step.
+     - high
+     - The compute half of the handshake is reset by ``cfg_rst_n`` synchronized into ``clk``. ``rst_n`` only
+       holds off serving a new request.
+     - ``reset_compute``, ``reset_config`` (each reset alone in each phase of an access and in mid-traffic,
+       and an access in the first cycle after each reset)
+   * - 1,116 pins at 0.23 um need 257 um of edge, more than the core at LANES = 7, and leave no room for
+       M6 straps. A 0.46 um pitch is on neither track grid.
+     - high
+     - Pins on track multiples, M4 at 0.288 um and M6 at 0.384 um, clear of the straps, about 200 um of
+       edge in all.
+     - pin placement script, and the floorplan check in CI (pin layers, edges, order, track alignment)
+   * - The estimates point at LANES = 6 for 54,000 cells, where three SRAMs high do not fit, and at
+       LANES = 7 the core is about 253 um for 252 um of SRAM. The SRAM hold buffers (up to 5,500 cells)
+       were not counted.
+     - high
+     - The arrangement follows LANES (3, 3, 2 or 3, 2, 2 three high, or two high at 6). LANES is set from
+       the placed count with hold buffers, and the first placement checks the arrangement against the
+       outline.
+     - trial synthesis and first placement record in runs/
+   * - At about 1.2 W/mm2, point feeds at a 50 um bump pitch on thin M9 read about 2.7 %, over the 2 %
+       limit.
+     - medium
+     - Bumps taken as 16 um pads at a 50 um pitch per rail, fed as points along the M9 straps under each
+       pad. M8 and M9 are widened over the SRAMs if needed.
+     - signoff ``ir`` with those sources, in the first full pass
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SRS in every slot with the idle time set just under the gap to the next occasion. The idle close
+       ends window 0, and the next sample, with ``in_slot`` toggled, closes the still empty window 1 and
+       reopens window 0 while the selector is only a third through it. About 50 reports are dropped every
+       slot.
+     - high
+     - A close is ignored when no subband was accepted since the previous close. The write window and
+       the selector are left as they are.
+     - ``slot_constant`` (an idle close followed by an ``in_slot`` change with nothing accepted between)
+   * - One tag for two occasions in a row (period of two slots). After the idle close the first sample of
+       the next occasion has the same tag as the previous valid sample, so no subband starts and no zero
+       seed is loaded.
+     - high
+     - The first valid sample after any close or compute reset starts a subband, whatever its tag. The
+       12-sample spacing does not apply to it.
+     - ``slot_constant`` (one tag over two occasions), ``reset_compute``
+   * - The reported co-phase had no defined use. With ``h = j`` and ``v = 1`` the plan reports -j, and a
+       controller that applies [1, phi] to H and V forms a null.
+     - medium
+     - phi is the direct weight on V, with weight 1 on H, chosen to maximize ``Re(conj(phi) Rhv)``. The
+       example gives phi = j and ``h + phi v = 2j``.
+     - ``rounding`` (co-phase cases j and -j)
+   * - A configuration reset alone during a SHIFT write from 7 to 8. An asynchronously cleared request
+       near a ``clk`` edge can violate setup and store 0 or 15, and a request that lingers after the
+       address and data were reset writes a wrong register.
+     - high
+     - The compute half takes ``cfg_rst_n`` as a synchronous reset after two synchronizing flops. The
+       crossing address, write flag and data are held in flops without reset that change only for a new
+       request.
+     - ``reset_config`` (the SHIFT write cut in each phase must leave 7 or 8)

@@ -1,0 +1,166 @@
+Pinega-BSU design plan
+======================
+
+Pinega-BSU is the dual-polarization beam selector of the 32T32R radio unit. It takes the SRS subcarriers
+of both antenna panels from the fronthaul receive block, one subcarrier per cycle, and turns the eight
+antenna ports of each polarization into eight beams with two 8-point DFTs. The beams go straight back to
+the receive block. In parallel, one lane per beam adds the beam's 2x2 polarization covariance into running
+sums per subband, and once a window of SRS symbols closes, a serial selector ranks the beams of every
+subband and reports the best two to the weight controller.
+
+The block is flat on ASAP7 and closes at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C). It holds about
+54,000 placed cells and eight 256x128 SRAMs. What is seen at the ports and registers is specified in the
+interface specification (interface.rst), and the unit boundaries are in units.rst.
+
+Rates and sizes
+---------------
+
+Four 100 MHz carriers at 30 kHz subcarrier spacing give 273 PRB, or 3,276 subcarriers, per symbol and
+carrier. With 28,000 symbols a second and two panels the receive block delivers at most
+3,276 x 4 x 2 x 28,000 = 734 M subcarriers a second. The block takes one per cycle, 1.0 G a second, and
+never stalls, so neither stream needs a ready.
+
+A subband is 32 PRB (384 subcarriers), so a carrier has nine (0 to 8, the last holding 17 PRB). An entry
+is one (window, panel, carrier, subband), so a window has 2 x 4 x 9 = 72 entries per beam and the two
+windows 144, which fit the 256 words of one SRAM with the address {window, panel, carrier, subband}.
+
+The largest term added per sample is 2 x 128 x 128 = 2^15. An entry of one window sees at most 384
+subcarriers in each of 14 symbols, 5,376 samples, so its sum stays below 5,376 x 2^15 < 2^28 and never
+saturates in normal use. Saturation is kept for misuse (IDLE off and no closes for a long time).
+
+Pipeline and latency
+--------------------
+
+Latency is fixed at 8 cycles from the input pins to the beamspace pins, one under the limit of 9, with
+eight registers: input (R1), stage-1 butterflies (R2), twiddle partial products (R3), twiddle final add
+(R4), stage-2 butterflies (R5), stage-3 butterflies (R6), rounding and saturation (R7) and output (R8). The
+DFT is exact until its one rounding. The factor c = 23170/2^15 is applied as a constant product kept
+whole, so every later sum is an integer count of 2^-15 and the rounding at R7 sees the exact value. The
+sums grow from 16 to 19 integer bits, and with the 15 fraction bits the widest adder is 34 bits.
+
+The lanes take the rounded beams from R7 and add three stages (8-bit rounding, products, the four terms)
+before the accumulators. The accumulator loop is ``next = sat32((start ? seed : sum) + term)``. The seed is
+muxed a cycle ahead into its own register (the SRAM word, or zero for an entry that the window has not
+written), so only a 2:1 select, a 32-bit add and saturation sit in the one-cycle loop. That is 128 bits per
+lane and 1,024 in all, each loop local to its lane.
+
+Timing budget per stage at SS, with 30 ps of uncertainty and 5 % OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Content
+   * - input pin to R1
+     - 1000 - 400 - 30 = 570 ps
+     - wire and input buffer only
+   * - R8 to output pin
+     - 1000 - 450 - 30 = 520 ps
+     - clock to output and wire
+   * - ``rpt_ready`` to the report flops
+     - 1000 - 550 - 30 = 420 ps
+     - one buffer tree to 65 hold selects and a 2:1 select
+   * - report flops to ``rpt_*`` pins
+     - 1000 - 550 - 30 = 420 ps
+     - clock to output and wire
+   * - register port, both ways
+     - 4000 - 2000 - 120 = 1880 ps
+     - pin registers on ``cfg_clk``
+   * - accumulator loop
+     - about 600 of 1000 ps
+     - 2:1 select, 32-bit add, saturation
+   * - SRAM read into the seed register
+     - about 240 ps with the 10 % derate of a typical-only view
+     - clock to read data, and a 2:1 select
+
+Memories
+--------
+
+Each lane has one ``fakeram_256x128`` (16.72 x 84 um, single port, every pin on the west edge on M4) behind
+``bsu_sram``. Per lane and subband there is one seed read and one write-back. The read is issued two cycles
+before the first sample reaches the accumulator, and the write-back waits in a one-entry buffer if it
+meets a read. Subband starts are at least 12 valid samples apart, so the memory is free in most cycles, and
+the selector uses only cycles in which no lane accesses its memory. All lanes see the same tags, so their
+accesses fall in the same cycles and one schedule serves all of them.
+
+When a window closes, the selector reads every entry that the window wrote, in address order. Each read
+takes one cycle for all lanes at once into a capture register beside each SRAM. The words then move one
+lane at a time over one 128-bit gather bus. The SRAM needs 50 ps of hold at every corner, about five
+buffers per input, so every SRAM pin edge faces a placeable channel.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 1.000 ns
+     - 5.000 ns
+     - 30 ps, 8 ps
+   * - ``cfg_clk``
+     - 4.000 ns, asynchronous to ``clk``
+     - 5.000 ns, same tester clock
+     - 120 ps, 8 ps
+
+In ``func`` the two clocks cross only at the register port's four-phase handshake. The request and
+acknowledge each pass two synchronizing flops, and the address, write flag, write data and read data are
+held stable in flops that change only between accesses. Those held buses are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. ``rst_n`` and ``cfg_rst_n`` are each
+synchronized in their own domain. ASAP7's scan flops have no asynchronous reset, so every other flop takes
+the synchronized reset as a synchronous one. The compute half of the handshake takes ``cfg_rst_n`` after two
+synchronizing flops, so a compute reset never drops an acknowledge that the configuration side has seen.
+
+Large register groups sit behind ``ICGx1_ASAP7_75t_R`` clock gates through ``bsu_clock_gate``. The DFT and
+lane stages are gated by their valid bits, the accumulators, seed and write-back registers by their loads,
+and the capture registers and the selector datapath by the selector's schedule. Every gate takes
+``scan_en`` as its test enable.
+
+Scan uses 16 chains balanced within one flop and stitched by location after placement. A lockup latch
+sits where a chain passes from one clock to the other, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 2:1 with the long edge west, at 54 % utilization of the core by
+cells, taps and macros. The eight SRAMs take 8 x 16.72 x 84 = 11,236 um2.
+
+The west edge carries the three streams, 1,116 pins in the neighbour's order, south to north: the tags
+and handshakes of the three streams, then ``rpt_data``, then eight bands, band k holding input port k and
+then beam k (128 pins). Pins sit on track multiples, M4 every 6th track (0.288 um) and M6 every 6th track
+(0.384 um) clear of the M6 straps, taken in pin order on whichever layer has the next free track. That is
+about 5.6 pins per um, so the pins need about 200 um of edge, and the bands are spread to line up with the
+SRAM rows. The register port, clocks, resets and scan pins are on the south edge.
+
+From west to east the block has three zones. The DFT zone is bit-sliced by band. The input and output
+registers sit at the pins, and each DFT stage is a column of registers in pin order. A butterfly stage
+pairs bands 4, 2 and 1 apart, and each stage's registers are placed in the band of the beam they will feed,
+so the port slices turn into beam slices inside the DFT. The lane front zone holds, in each band, the
+rounding and products of that beam. The SRAM zone holds a 3 x 3 grid of slots, three SRAMs high
+(3 x 84 = 252 um). Column 1 is R0 with its pins facing west into a 14 um channel. Column 2 is mirrored (MY),
+back to back with column 1, with its pins facing east into a 21 um shared channel. Column 3 is R0 against
+the east edge, with its pins facing west into the same channel. The channels are placeable (rows of 14 um
+and more get taps) and hold each lane's accumulators, seed and write-back registers and hold buffers next
+to its SRAM pins. Rows hold lanes 0 and 1 (south), 2 to 4, and 5 to 7 (north). The free south slot holds
+the selector, whose report register sits by the ``rpt_data`` pins.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps over the logic, M5 macro straps over the SRAMs' M4
+supply pins, and M7 straps. M8 and M9 carry the chip grid, drawn in the block. Signals stay on M1 to M7.
+For static IR drop the chip's bumps are taken as 16 um pads with each rail at a 50 um pitch, staggered,
+and each bump feeds the M9 straps under its pad at several points. Each SRAM is taken as 4 mW. The limit
+is 2 % of the supply per rail.
+
+Lane count
+----------
+
+Eight lanes are planned, and 6 to 8 are accepted after trial synthesis. Fewer lanes drop the outermost
+beams, beam 4 first and then beam 3. The DFTs and the 512-bit beamspace stream stay whole. The count is set
+from the placed cell count including the SRAM hold buffers, to come nearest 54,000 placed cells.
