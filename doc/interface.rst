@@ -137,8 +137,8 @@ subband ends the subband before it. A start is handled as follows:
 2. If ``in_subband`` is 9 or more, the subband is not accumulated and STATUS.RANGE is set.
 3. If CTRL.ENABLE is 0 when the subband starts, the subband is not accumulated.
 4. If fewer than 12 valid samples have arrived since the last accepted start, the subband is not
-   accumulated and STATUS.SHORT is set. This rule applies only once a subband has been accepted since the
-   last close or compute reset (STATUS.OPEN is 1).
+   accumulated and STATUS.SHORT is set. The first start after a close or a compute reset is exempt,
+   whether it is accepted or not. Later starts count from the last accepted start, across a close.
 5. Otherwise the start is accepted. The sum starts from the entry that the window holds for that address,
    or from zero if the window has not written that address since it was opened.
 

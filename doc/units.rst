@@ -108,7 +108,8 @@ Widths are in bits. A complex 16-bit value is 32 bits with I in the low half. An
   the low bits.
 
 ``bsu_lane``
-  One per beam (``u_lane_0`` to ``u_lane_7``), with its SRAM inside (``u_sram``). Ports:
+  One per lane (``g_lane[i].u_lane``), with its SRAM inside (``u_sram.u_ram``). Lane i serves beam i at
+  LANES = 8, and the beams 0, 1, 2, 3, 5, 6, 7 at 7 and 0, 1, 2, 5, 6, 7 at 6. Ports:
 
   - ``clk``, ``reset_n``, ``scan_en``
   - at R7, cycle t: ``beam_valid``, ``beam_h[31:0]``, ``beam_v[31:0]``, ``shift[3:0]``, ``accumulate`` (add this
@@ -121,7 +122,9 @@ Widths are in bits. A complex 16-bit value is 32 bits with I in the low half. An
   The lane delays ``accumulate``, ``start`` and ``finish`` with the sample, so they act on the sums in cycle
   t + 3. A seed used by a start at R7 in cycle t must be loaded in cycle t + 2 at the latest, which means a
   read in cycle t + 1. The write-back buffer holds the finished sum from cycle t + 4 on. The word layout is
-  {Im Rhv, Re Rhv, Rvv, Rhh}, Rhh in the low 32 bits.
+  {Im Rhv, Re Rhv, Rvv, Rhh}, Rhh in the low 32 bits. The sums hold while ``accumulate`` is low and after
+  a finish, and the sequencer relies on it: a subband that restarts on the sum's own address before its
+  write-back has reached the memory simply continues from the sum.
 
 ``bsu_cdc_handshake``
   ``cfg_clk``, ``cfg_rst_n`` (raw pin), ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
@@ -138,6 +141,86 @@ Widths are in bits. A complex 16-bit value is 32 bits with I in the low half. An
   ``overrun_event``, ``drop_event`` with ``drop_count[7:0]`` (one cycle each), and the levels ``window``,
   ``busy`` and ``open``.
 
-``bsu_ingress``, ``bsu_sequencer``, ``bsu_selector``
-  The input registers and tag decode, the window sequencer with its memory schedule, and the selector with
-  the report registers. Their ports are set by their author and described in the design plan.
+``bsu_ingress``
+  R1 input registers, tag decode and the start classification, and the tag and control pipeline to R7.
+  It hands the sequencer the stage-2 view of each sample (``r2_valid``, ``r2_slot_change``, ``r2_entry``) and
+  the stage-3 decision (``r3_accept``, ``r3_seed_start``, ``r3_finish``, ``r3_entry``), and takes ``close_now``
+  back in the same cycle. The lanes get ``accumulate``, ``start`` and ``finish`` from one register each, and
+  each lane its own copy of the shift, kept apart in synthesis so that no one register drives all lanes.
+
+``bsu_sequencer`` and ``bsu_selector``
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Signal
+       - Direction
+       - Width
+       - Meaning
+     * - ``select_start``
+       - to selector
+       - 1
+       - one cycle after a close; restarts the selector (an overrun if reports were still to be formed)
+     * - ``select_window``
+       - to selector
+       - 1
+       - the window just closed
+     * - ``select_entries``
+       - to selector
+       - 72
+       - written entries of that window, bit 9 x {panel, carrier} + subband
+     * - ``select_count``
+       - to selector
+       - 7
+       - number of written entries
+     * - ``read_request``, ``read_address``
+       - to sequencer
+       - 1, 8
+       - held until granted, address {window, panel, carrier, subband}
+     * - ``read_grant``
+       - to selector
+       - 1
+       - same cycle, when the memories are free
+     * - ``capture_ready``
+       - to selector
+       - 1
+       - four cycles after the grant, the capture registers hold the word
+
+Memory schedule
+---------------
+
+Cycles are counted from a sample at R7 in cycle t. Every lane control passes a command register and then
+the lane register, so the common controls fan out to the lanes from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Decided
+     - Command register
+     - Lane port
+   * - close, start classification, written-bit lookup
+     - t - 5
+     -
+     -
+   * - seed read for a start at t
+     - t - 1
+     - t
+     - read in t + 1, data in t + 2
+   * - ``seed_load`` or ``seed_clear``
+     - t
+     - t + 1
+     - t + 2
+   * - write-back of a finish at t (buffer valid from t + 4)
+     - t + 2, or t + 3 after a seed read
+     - t + 3 or t + 4
+     - t + 4 or t + 5
+   * - selector read granted in cycle g
+     - g
+     - g + 1
+     - read in g + 2, ``capture_load`` in g + 3
+
+Each cycle the memories serve, in order of priority, a seed read, a waiting write-back, a write-back due
+now, and the selector. Selector reads are held off for 7 cycles after a close, so the closed window's last
+write-back always comes first. A write-back waits at most one cycle, because starts that read the memory
+are at least 12 samples apart.

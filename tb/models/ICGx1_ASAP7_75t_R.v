@@ -1,0 +1,15 @@
+// Behavioural clock gate for our own simulations
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  // Transparent while CLK is low, so the enable is frozen from the rising edge on.
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
