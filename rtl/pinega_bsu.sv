@@ -1,6 +1,6 @@
 // Pinega-BSU top level
 module pinega_bsu #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
