@@ -1,0 +1,156 @@
+# Pinega-BSU flow targets, included by the root Makefile
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+FLOW_WORK ?= $(FLOW_ROOT)/build/pinega_bsu
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pinega_bsu/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOORPLAN_MK ?= $(FLOW_DIR)/floorplan.mk
+
+# The platform sets its own DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 has no scan twin,
+# and the clock gates stay usable because the RTL instantiates them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+FLOW_THREADS = 4
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+.PHONY: synth floorplan place place-ci check-place cts route finish flow-force
+
+# Content stamps
+# A stage is redone when the hash of its inputs, its settings and the stamp of the stage before it changes.
+# The stamp file is rewritten only then, so make compares its date with the stage's database.
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: $(3) flow-force
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $$(@D)
+	@cat $(2) $(4) > $$@.in
+	@echo '$(FLOW_DONT_USE) $(VERILOG_FILES)' >> $$@.in
+	@sha256sum < $$@.in > $$@.new
+	@rm $$@.in
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+RTL_INPUTS = $(or $(VERILOG_FILES),$(FLOW_ROOT)/design.json $(wildcard $(FLOW_ROOT)/rtl/*))
+SYNTH_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_ROOT)/constraints/func.sdc $(RTL_INPUTS)
+FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
+  $(wildcard $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
+PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),,))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(FLOW_STAMPS)/synth.sha))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_STAMPS)/floorplan.sha))
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/3_place.odb,$(FLOW_STAMPS)/place.sha))
+$(eval $(call content_stamp,route,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/cts.sha))
+$(eval $(call content_stamp,finish,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/route.sha))
+
+# Synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	CELL_COUNT_DB=$@ CELL_COUNT_REPORT=$(FLOW_WORK)/cell_count_synth.txt \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/count_cells.tcl
+
+# Floorplan, with the scan swap in its last step
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# Placement, with the chains stitched after global placement
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	CELL_COUNT_DB=$@ CELL_COUNT_REPORT=$(FLOW_WORK)/cell_count_place.txt \
+	  $(OPENROAD) $(FLOW_ROOT)/scripts/count_cells.tcl
+
+# CI: through global placement, then the design checks
+place-ci: check-place
+
+check-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(file > $(FLOW_WORK)/check_place.tcl,$(CHECK_PLACE_TCL))
+	$(ORFS) run RUN_SCRIPT=$(FLOW_WORK)/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place
+
+# Fails on a constraint that matches nothing, a check_setup finding (unconstrained endpoints among them),
+# a macro that is unplaced, outside the core, off the grid or overlapping, and a supply pin without its net.
+define CHECK_PLACE_TCL
+source $$::env(SCRIPTS_DIR)/util.tcl
+source $$::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $$::env(RESULTS_DIR)/3_3_place_gp.odb
+set block [ord::get_db_block]
+set faults {}
+
+sta::redirect_string_begin
+read_sdc $$::env(SDC_FILE)
+check_setup
+set sdc_report [sta::redirect_string_end]
+puts $$sdc_report
+foreach line [split $$sdc_report "\n"] {
+  if {[string match -nocase *warning* $$line]} { lappend faults "sdc: $$line" }
+}
+
+set core [$$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$$block getInsts] {
+  if {[[$$inst getMaster] isBlock]} { lappend macros $$inst }
+}
+foreach inst $$macros {
+  set box [$$inst getBBox]
+  if {![$$inst isPlaced]} { lappend faults "macro [$$inst getName] is not placed" }
+  if {[$$box xMin] < [$$core xMin] || [$$box yMin] < [$$core yMin] || [$$box xMax] > [$$core xMax] || [$$box yMax] > [$$core yMax]} {
+    lappend faults "macro [$$inst getName] lies outside the core"
+  }
+  if {[$$box xMin] % $$grid || [$$box yMin] % $$grid} { lappend faults "macro [$$inst getName] is off the grid" }
+  foreach neighbour $$macros {
+    set other_box [$$neighbour getBBox]
+    if {[string compare [$$neighbour getName] [$$inst getName]] <= 0} continue
+    if {[$$box xMin] < [$$other_box xMax] && [$$other_box xMin] < [$$box xMax] && [$$box yMin] < [$$other_box yMax] && [$$other_box yMin] < [$$box yMax]} {
+      lappend faults "macro [$$inst getName] overlaps [$$neighbour getName]"
+    }
+  }
+}
+puts "check: [llength $$macros] macros"
+
+set supply_pins 0
+foreach inst [$$block getInsts] {
+  foreach iterm [$$inst getITerms] {
+    set type [[$$iterm getMTerm] getSigType]
+    if {$$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$$iterm getNet]
+    if {$$net eq "NULL" || [$$net getSigType] ne $$type} {
+      lappend faults "supply pin [$$inst getName]/[[$$iterm getMTerm] getName] is not on a $$type net"
+    }
+  }
+}
+puts "check: $$supply_pins supply pins"
+
+foreach fault [lrange $$faults 0 49] { puts "FAULT $$fault" }
+if {[llength $$faults]} { error "check: [llength $$faults] faults" }
+puts "check: placed design passes"
+endef
+
+# Clock tree, routing and finishing (stock ORFS steps for now)
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-route
+
+finish: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha
+	$(ORFS) do-finish
+
+flow-force:
