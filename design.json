@@ -60,7 +60,10 @@
       "+test=overrun",
       "+test=reset_compute",
       "+test=reset_config",
-      "+test=registers"
+      "+test=registers",
+      "+test=long_sums",
+      "+test=restart",
+      "+test=drops"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,6 @@
 """Bit-exact reference model of Pinega-BSU as seen at its ports."""
 
+import functools
 import math
 
 # Arithmetic constants
@@ -145,6 +146,12 @@ def beamspace_word(word):
     return pack_ports(beamspace(unpack_ports(word)))
 
 
+@functools.lru_cache(maxsize=4096)
+def beamspace_cached(word):
+    """Beams of a sample word; long cases repeat the same words many times."""
+    return tuple(beamspace(unpack_ports(word)))
+
+
 # Beam lanes
 
 def lane_round(value, shift):
@@ -247,6 +254,10 @@ class BsuModel:
         self.events = []
         self.window_count = 0
         self.pending = None
+        self.background_until = None
+        # A range or disabled start within 12 samples of the last accepted one must set no SHORT.
+        # Cases that test this order set rule_order.
+        self.rule_order = False
         self.reset_compute_domain()
 
     # State
@@ -407,7 +418,7 @@ class BsuModel:
             self.close()
         self.last_slot = slot
 
-        beams = beamspace(unpack_ports(word))
+        beams = beamspace_cached(word)
         self.beamspace_out.append((tag, pack_ports(beams)))
 
         if self.after_close or tag != self.last_tag:
@@ -440,8 +451,8 @@ class BsuModel:
                 self.status |= STATUS_RANGE
             self.check_exemption(first)
             # The rules are taken in order, so such a start never sets SHORT.
-            # The vectors keep it 12 samples clear so that the order is not tested.
-            if not first and since is not None and since < SPACING:
+            # Unless a case sets rule_order, the vectors keep it 12 samples clear of the last accepted start.
+            if not first and since is not None and since < SPACING and not self.rule_order:
                 raise ModelError(f"cycle {self.cycle}: start not accumulated {since} samples "
                                  f"after the last accepted start")
             return
@@ -466,6 +477,8 @@ class BsuModel:
                                  f"and the last accepted start is only {since} samples back")
 
     def check_access(self, what):
+        if self.background_until is not None and self.cycle < self.background_until:
+            raise ModelError(f"cycle {self.cycle}: {what} while a background write may still run")
         if self.last_sample_cycle is not None and self.cycle - self.last_sample_cycle < SAMPLE_GUARD:
             raise ModelError(f"cycle {self.cycle}: {what} only {self.cycle - self.last_sample_cycle} "
                              f"cycles after a sample")
@@ -504,6 +517,15 @@ class BsuModel:
                 self.overrun = {0}
         elif address == ADDR_DROPS:
             self.drops = {0}
+
+    def write_background(self, address, data):
+        """A write that runs while samples go on, so the cycle it takes effect in is not known."""
+        if address != ADDR_DROPS:
+            raise ModelError(f"cycle {self.cycle}: background write to {address:02x}")
+        if self.idle_time:
+            raise ModelError(f"cycle {self.cycle}: background write with the idle close on")
+        self.background_until = self.cycle + ACCESS_CYCLES
+        self.drops = None
 
     def read(self, address):
         """Returns the possible values and the mask of the bits that are certain."""

@@ -15,6 +15,48 @@ import bsu_model as bsu  # noqa: E402
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PRB = 12
 
+# Runs of a repeated block this long or longer are written as loop blocks
+FOLD_PERIOD = 4
+FOLD_LINES = 64
+
+
+def fold(items, key=lambda item: item):
+    """Splits items into (repeat, block) pieces, folding long runs of a repeated block."""
+    pieces = []
+    index = 0
+    keys = [key(item) for item in items]
+    while index < len(items):
+        best = None
+        for period in range(1, FOLD_PERIOD + 1):
+            block = keys[index:index + period]
+            if len(block) < period:
+                break
+            repeat = 1
+            while keys[index + repeat * period:index + (repeat + 1) * period] == block:
+                repeat += 1
+            if repeat > 1 and period * repeat >= FOLD_LINES and (best is None or period * repeat > best[0] * best[1]):
+                best = (period, repeat)
+        if best is None:
+            pieces.append((1, items[index:index + 1]))
+            index += 1
+        else:
+            period, repeat = best
+            pieces.append((repeat, items[index:index + period]))
+            index += period * repeat
+    return pieces
+
+
+def loop_lines(pieces, render):
+    lines = []
+    for repeat, block in pieces:
+        if repeat > 1:
+            lines.append(f"loop {repeat}")
+        for item in block:
+            lines += render(item)
+        if repeat > 1:
+            lines.append("next")
+    return lines
+
 
 class Case:
     def __init__(self, name, summary, lanes, seed, overruns=False):
@@ -67,6 +109,10 @@ class Case:
             self.lines.append(f"r2 {address:02x} {values[0]:08x} {values[1]:08x}")
         else:
             raise bsu.ModelError(f"read of {address:02x} has {len(values)} possible values")
+
+    def write_background(self, address, data):
+        self.model.write_background(address, data)
+        self.lines.append(f"wb {address:02x} {data:08x}")
 
     def read_either(self, address, first, second):
         self.settle()
@@ -128,22 +174,33 @@ class Case:
 
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
+        stimulus = self.header("Stimulus") + loop_lines(fold(self.lines), lambda line: [line])
         with open(os.path.join(folder, "stim.txt"), "w") as handle:
-            handle.write("\n".join(self.header("Stimulus") + self.lines) + "\n")
+            handle.write("\n".join(stimulus) + "\n")
 
         beamspace = self.header("Expected beamspace samples")
         beamspace.append("# Samples that a compute reset catches in flight are listed too.")
-        beamspace += [f"{tag:03x} {word:0128x}" for tag, word in self.model.beamspace_out]
+        samples = [f"{tag:03x} {word:0128x}" for tag, word in self.model.beamspace_out]
+        beamspace += loop_lines(fold(samples), lambda line: [line])
         with open(os.path.join(folder, "bs.txt"), "w") as handle:
             handle.write("\n".join(beamspace) + "\n")
 
-        reports = self.header("Expected reports")
-        for kind, window in self.model.events:
+        # Window numbers are left out of the comparison, since a loop block repeats those of its first pass.
+        def window_key(event):
+            kind, window = event
             if kind == "segment":
-                reports.append("segment")
-                continue
-            reports.append(f"window {window.number} {len(window.reports)} {window.flag}")
-            reports += [f"{word:016x}" for word in window.reports]
+                return ("segment",)
+            return (window.flag, tuple(window.reports))
+
+        def window_lines(event):
+            kind, window = event
+            if kind == "segment":
+                return ["segment"]
+            return ([f"window {window.number} {len(window.reports)} {window.flag}"]
+                    + [f"{word:016x}" for word in window.reports])
+
+        reports = self.header("Expected reports")
+        reports += loop_lines(fold(self.model.events, window_key), window_lines)
         with open(os.path.join(folder, "rpt.txt"), "w") as handle:
             handle.write("\n".join(reports) + "\n")
 
@@ -605,6 +662,184 @@ def case_overrun(lanes):
     return case
 
 
+COMMON_BEAMS = (0, 1, 2, 5, 6, 7)
+
+
+def exact_beam_ports(beams):
+    """beam_ports at shift 8, checked to reach the lanes exactly as given."""
+    ports = beam_ports(beams)
+    reached = bsu.beamspace(ports)
+    for beam, values in beams.items():
+        if tuple(bsu.lane_round(value, 8) for value in reached[beam]) != tuple(values):
+            raise bsu.ModelError(f"beam {beam} does not reach the lanes as {values}")
+    return ports
+
+
+def entry_sums(ports, count, lanes):
+    sums = {}
+    beams = bsu.beamspace(ports)
+    for beam in bsu.LANE_BEAMS[lanes]:
+        terms = bsu.lane_terms(beams[beam], 8)
+        total = (0, 0, 0, 0)
+        for _ in range(count):
+            total = bsu.accumulate(total, terms)
+        sums[beam] = total
+    return sums
+
+
+def case_long_sums(lanes):
+    summary = [
+        "Long subbands at SHIFT 8. Subbands 0 to 7 give normalization shifts 8 to 15: each holds",
+        "2^(s-1) samples of a beam at H = -128 - j128, so its Rhh reaches exactly 2^(14+s), the",
+        "lowest sum that needs shift s. The last subband runs 65,800 samples over two symbols",
+        "(a continuation). Beam 0 has H = -128 - j128 and V = 127 - j128, so Rhh saturates at",
+        "2^31 - 1 after 65,536 samples and Im Rhv at -2^31 after 65,794, and beam 5 saturates Rvv",
+        "and Im Rhv the other way. That entry needs shift 16.",
+    ]
+    case = Case("long_sums", summary, lanes, seed=1010)
+    rng = case.rng
+
+    def random_beam(limit):
+        return tuple(rng.randint(-limit, limit) for _ in range(4))
+
+    for index, shift in enumerate(range(8, 16)):
+        dominant = COMMON_BEAMS[index % 6]
+        other = COMMON_BEAMS[(index + 3) % 6]
+        beams = {dominant: (-128, -128) + random_beam(127)[:2], other: random_beam(90)}
+        ports = exact_beam_ports(beams)
+        count = 1 << (shift - 1)
+        if bsu.normalization_shift(entry_sums(ports, count, lanes)) != shift:
+            raise bsu.ModelError(f"subband {index} misses normalization shift {shift}")
+        address = (index % 2, (index // 2) % 4, index)
+        for _ in range(count):
+            case.sample(0, 0, *address, ports)
+
+    saturating = exact_beam_ports({0: (-128, -128, 127, -128), 5: (127, -128, -128, -128), 2: (60, -30, -20, 90)})
+    if bsu.normalization_shift(entry_sums(saturating, 65800, lanes)) != 16:
+        raise bsu.ModelError("the saturated subband misses normalization shift 16")
+    for symbol, count in ((0, 40000), (1, 25800)):
+        for _ in range(count):
+            case.sample(0, symbol, 1, 3, 8, saturating)
+
+    case.read(bsu.ADDR_STATUS)
+    case.write(bsu.ADDR_CMD, 1)
+    case.drain()
+    case.read(bsu.ADDR_STATUS)
+    case.finish()
+    return case
+
+
+def case_restart(lanes):
+    summary = [
+        "Restarts of a subband right after a subband 9 to 15 of one to three samples. In window 0,",
+        "A-X-A restarts A before A's sums have reached its entry (X of 1, 2 and 3 samples, and 1",
+        "sample with 2 empty cycles), and A-X-B with B already written seeds B from its entry in",
+        "the cycle that A's write-back is due (X of 3 samples, or 1 or 2 samples with empty cycles",
+        "up to 3 cycles). In window 1 the same with the rules at their limits: A of 9 samples and",
+        "X of 3 (RANGE, no SHORT, and B accepted 12 samples after A), A of 10 and X of 1 followed",
+        "by a SHORT start, and a restart that takes the panel shift written after X.",
+    ]
+    case = Case("restart", summary, lanes, seed=1111)
+    case.model.rule_order = True
+    rng = case.rng
+    channels = {address: Channel(rng, 1500.0) for address in addresses()}
+
+    def run(slot, symbol, panel, carrier, subband, count, gap=0):
+        for _ in range(count):
+            channel = channels[panel, carrier, subband % 9]
+            case.sample(slot, symbol, panel, carrier, subband, channel.draw(rng))
+        case.idle(gap)
+
+    a = (0, 1, 4)
+    b = (1, 2, 6)
+    c = (0, 3, 0)
+
+    # Window 0: restarts and seed reads against write-backs
+    case.write(bsu.ADDR_SHIFT, 0x0706)
+    run(0, 0, *b, 12)
+    for count, gap in ((1, 0), (2, 0), (3, 0), (1, 2)):
+        run(0, 0, *a, 12)
+        run(0, 0, 0, 1, 9 + count, count, gap)
+    run(0, 0, *a, 12)
+    for symbol, (count, gap) in enumerate(((3, 0), (1, 2), (2, 1), (3, 0)), start=1):
+        run(0, symbol, *a, 12 + symbol)
+        run(0, symbol, 1, 0, 15, count, gap)
+        run(0, symbol, *b, 12)
+        run(0, symbol, 0, 2, 13, count, gap)
+        run(0, symbol, *c, 12)
+    case.read(bsu.ADDR_STATUS)
+    case.write(bsu.ADDR_STATUS, bsu.STATUS_RANGE)
+
+    # Window 1: the same at the limits of the start rules
+    run(1, 0, *b, 12)
+    run(1, 0, *a, 9)
+    run(1, 0, 0, 1, 9, 3)
+    run(1, 0, *b, 12)
+    case.read(bsu.ADDR_STATUS)
+    case.write(bsu.ADDR_STATUS, bsu.STATUS_RANGE)
+    run(1, 1, *a, 10)
+    run(1, 1, 1, 1, 11, 1)
+    run(1, 1, *c, 12)
+    case.read(bsu.ADDR_STATUS)
+    case.write(bsu.ADDR_STATUS, bsu.STATUS_SHORT | bsu.STATUS_RANGE)
+    run(1, 1, *b, 14)
+    run(1, 1, *a, 12)
+    run(1, 1, 1, 3, 12, 2)
+    case.write(bsu.ADDR_SHIFT, 0x0806)
+    run(1, 1, *a, 12)
+    run(1, 1, *b, 12)
+    case.read(bsu.ADDR_STATUS)
+    case.wait_selector()
+    case.write(bsu.ADDR_CMD, 1)
+    case.drain()
+    case.read(bsu.ADDR_STATUS)
+    case.finish()
+    return case
+
+
+def case_drops(lanes):
+    summary = [
+        "in_slot toggles on every sample, so every sample closes the window of the one before and",
+        "is the only subband of a new window. From the second close on, each close overruns the",
+        "selector and drops one report. Run 1 has 65,600 such samples, so DROPS saturates at",
+        "0xFFFF, which a write of DROPS then clears. Run 2 has 400 samples and a background write",
+        "of DROPS lands in their midst, in a cycle with a drop, so the counter restarts from that",
+        "drop. The last sample of each run has its own address, so that the report of the last",
+        "window, which arrives, stands out from the ones that were dropped.",
+    ]
+    case = Case("drops", summary, lanes, seed=1212, overruns=True)
+    rng = case.rng
+    ports = beam_ports({0: (90, -40, 30, 70), 5: (-60, 20, 100, -10), 7: (10, 110, -50, 40)})
+    last_ports = beam_ports({1: (80, 80, -80, 20), 6: (-30, 50, 70, 0)})
+
+    def alternate(first_slot, count, background_at=None):
+        for index in range(count):
+            if index == background_at:
+                case.write_background(bsu.ADDR_DROPS, 0)
+            if index == count - 1:
+                case.sample((first_slot + index) % 2, 3, 1, 2, 7, last_ports)
+            else:
+                case.sample((first_slot + index) % 2, 3, 0, 1, 4, ports)
+
+    alternate(0, 65600)
+    case.write(bsu.ADDR_CMD, 1)
+    case.drain()
+    case.read(bsu.ADDR_STATUS)
+    case.read(bsu.ADDR_DROPS)
+    case.write(bsu.ADDR_DROPS, 0)
+    case.read(bsu.ADDR_DROPS)
+    case.write(bsu.ADDR_STATUS, bsu.STATUS_OVERRUN)
+    case.read(bsu.ADDR_STATUS)
+
+    alternate(rng.randint(0, 1), 400, background_at=150)
+    case.write(bsu.ADDR_CMD, 1)
+    case.drain()
+    case.read(bsu.ADDR_STATUS)
+    case.read(bsu.ADDR_DROPS)
+    case.finish()
+    return case
+
+
 def case_reset_compute(lanes):
     summary = [
         "rst_n alone: (1) in mid-traffic while window 0 is being reported and window 1",
@@ -693,7 +928,9 @@ def case_reset_config(lanes):
         "cfg_rst_n alone in each phase of a register access (req, ack, drop) on reads and",
         "writes, and 'now' in mid-traffic while reports flow. A SHIFT write from 7 to 8 cut",
         "by the reset must leave 7 or 8. An access follows each reset at once. The compute",
-        "domain runs on unaffected.",
+        "domain runs on unaffected. At the end, a read and a write have cfg_req raised during the",
+        "reset and held through its release ('crst hold'): they must be acknowledged exactly as an",
+        "access raised in the first cycle after the reset.",
     ]
     case = Case("reset_config", summary, lanes, seed=808)
     rng = case.rng
@@ -746,6 +983,15 @@ def case_reset_config(lanes):
     case.write(bsu.ADDR_CMD, 1)
     case.read(bsu.ADDR_STATUS)
     case.drain()
+    case.read(bsu.ADDR_SHIFT)
+
+    # Requests held through the release
+    case.config_reset("now")
+    case.read(bsu.ADDR_ID)
+    case.config_reset("hold")
+    case.read(bsu.ADDR_SHIFT)
+    case.config_reset("hold")
+    case.write(bsu.ADDR_SHIFT, 0x0605)
     case.read(bsu.ADDR_SHIFT)
     case.finish()
     return case
@@ -822,6 +1068,9 @@ CASES = {
     "reset_compute": case_reset_compute,
     "reset_config": case_reset_config,
     "registers": case_registers,
+    "long_sums": case_long_sums,
+    "restart": case_restart,
+    "drops": case_drops,
 }
 
 

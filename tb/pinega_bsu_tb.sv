@@ -6,7 +6,8 @@ module pinega_bsu_tb;
   typedef string string_list_t[$];
 
   typedef enum logic [3:0] {
-    OP_SAMPLE, OP_IDLE, OP_WRITE, OP_READ, OP_READ2, OP_READY, OP_RESET, OP_CFG_RESET, OP_DRAIN, OP_END
+    OP_SAMPLE, OP_IDLE, OP_WRITE, OP_WRITE_BACKGROUND, OP_READ, OP_READ2, OP_READY, OP_RESET, OP_CFG_RESET,
+    OP_DRAIN, OP_END
   } op_kind_t;
 
   typedef struct packed {
@@ -26,6 +27,7 @@ module pinega_bsu_tb;
   localparam int PHASE_REQ  = 1;
   localparam int PHASE_ACK  = 2;
   localparam int PHASE_DROP = 3;
+  localparam int PHASE_HOLD = 4;
 
   localparam int READY_ON     = 0;
   localparam int READY_OFF    = 1;
@@ -202,16 +204,24 @@ module pinega_bsu_tb;
     return 1'b1;
   endfunction
 
-  // Returns the content lines of a file with their numbers. A missing file, a line after 'end' or,
-  // where required, a missing 'end' fails the run.
+  // Returns the content lines of a file with their numbers, and for each line the pass of the loop
+  // block it comes from (0 outside a block). A block 'loop <n>' ... 'next' stands for its lines written
+  // n times and is expanded here. A missing file, a line after 'end', a bad or open block or, where
+  // required, a missing 'end' fails the run.
   task automatic read_lines(input string path, input bit end_required, output string_list_t lines,
-                            output int numbers[$]);
-    int    fd;
-    int    number = 0;
-    bit    seen_end = 1'b0;
-    string line;
+                            output int numbers[$], output int passes[$]);
+    int           fd;
+    int           number = 0;
+    bit           seen_end = 1'b0;
+    string        line;
+    bit           in_loop = 1'b0;
+    int           loop_count = 0;
+    int           loop_line = 0;
+    string_list_t body;
+    int           body_numbers[$];
     lines = {};
     numbers = {};
+    passes = {};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -231,21 +241,58 @@ module pinega_bsu_tb;
         fail($sformatf("%s:%0d: line after 'end'", path, number));
         break;
       end
+
+      // loop blocks
+      if (words[0] == "loop") begin
+        if (in_loop || words.size() != 2 || !parse_decimal(words[1], loop_count) || loop_count < 1) begin
+          fail($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
+          break;
+        end
+        in_loop = 1'b1;
+        loop_line = number;
+        body = {};
+        body_numbers = {};
+        continue;
+      end
+      if (words[0] == "next") begin
+        if (!in_loop || words.size() != 1 || body.size() == 0) begin
+          fail($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
+          break;
+        end
+        for (int pass = 0; pass < loop_count; pass++) begin
+          foreach (body[i]) begin
+            lines.push_back(body[i]);
+            numbers.push_back(body_numbers[i]);
+            passes.push_back(pass);
+          end
+        end
+        in_loop = 1'b0;
+        continue;
+      end
+
       if (words[0] == "end") begin
-        if (words.size() != 1) fail($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
+        if (words.size() != 1 || in_loop) fail($sformatf("%s:%0d: cannot parse '%s'", path, number, line));
         seen_end = 1'b1;
       end
-      lines.push_back(line);
-      numbers.push_back(number);
+      if (in_loop) begin
+        body.push_back(line);
+        body_numbers.push_back(number);
+      end else begin
+        lines.push_back(line);
+        numbers.push_back(number);
+        passes.push_back(0);
+      end
     end
     $fclose(fd);
+    if (in_loop) fail($sformatf("%s:%0d: loop without 'next'", path, loop_line));
     if (end_required && !seen_end) fail($sformatf("%s: no final 'end' line", path));
   endtask
 
   task automatic load_stimulus(input string path);
     string_list_t lines;
     int           numbers[$];
-    read_lines(path, 1'b1, lines, numbers);
+    int           passes[$];
+    read_lines(path, 1'b1, lines, numbers, passes);
     foreach (lines[i]) begin
       string_list_t words = split_words(lines[i]);
       op_t          op;
@@ -263,8 +310,8 @@ module pinega_bsu_tb;
       end else if (words[0] == "x" && n == 2) begin
         op.kind = OP_IDLE;
         ok &= parse_decimal(words[1], op.count);
-      end else if (words[0] == "w" && n == 3) begin
-        op.kind = OP_WRITE;
+      end else if ((words[0] == "w" || words[0] == "wb") && n == 3) begin
+        op.kind = (words[0] == "w") ? OP_WRITE : OP_WRITE_BACKGROUND;
         ok &= parse_hex(words[1], 1, 2, value);
         op.addr = value[7:0];
         ok &= parse_hex(words[2], 1, 8, value);
@@ -306,6 +353,7 @@ module pinega_bsu_tb;
         else if (words[1] == "req") op.count = PHASE_REQ;
         else if (words[1] == "ack") op.count = PHASE_ACK;
         else if (words[1] == "drop") op.count = PHASE_DROP;
+        else if (words[1] == "hold") op.count = PHASE_HOLD;
         else ok = 1'b0;
       end else if (words[0] == "drain" && n == 2) begin
         op.kind = OP_DRAIN;
@@ -326,7 +374,8 @@ module pinega_bsu_tb;
   task automatic load_beamspace(input string path);
     string_list_t lines;
     int           numbers[$];
-    read_lines(path, 1'b0, lines, numbers);
+    int           passes[$];
+    read_lines(path, 1'b0, lines, numbers, passes);
     foreach (lines[i]) begin
       string_list_t words = split_words(lines[i]);
       logic [511:0] tag;
@@ -345,8 +394,9 @@ module pinega_bsu_tb;
   task automatic load_reports(input string path);
     string_list_t lines;
     int           numbers[$];
+    int           passes[$];
     int           missing = 0;
-    read_lines(path, 1'b0, lines, numbers);
+    read_lines(path, 1'b0, lines, numbers, passes);
     segments_total = 0;
     foreach (lines[i]) begin
       string_list_t words = split_words(lines[i]);
@@ -365,7 +415,9 @@ module pinega_bsu_tb;
         ok &= parse_decimal(words[1], number);
         ok &= parse_decimal(words[2], count);
         ok &= words[3] == "full" || words[3] == "prefix";
-        window_number.push_back(number);
+        // Later passes of a loop block repeat the numbers of its first pass.
+        ok &= passes[i] > 0 || number == window_number.size();
+        window_number.push_back(window_number.size());
         window_count.push_back(count);
         window_first.push_back(reports.size());
         window_prefix.push_back(words[3] == "prefix");
@@ -423,9 +475,13 @@ module pinega_bsu_tb;
   localparam int CUT_NONE = 0;
   localparam int CUT_OVERRUN = 1;
   localparam int CUT_RESET = 2;
+  localparam int CUT_NOTES_MAX = 20;
 
-  // DROPS accesses with the segment and the window being received at the time
+  int           cut_notes = 0;
+
+  // DROPS accesses with the segment and the windows closed by then
   bit           drops_write[$];
+  bit           drops_background[$];
   int           drops_value[$];
   int           drops_segment[$];
   int           drops_window[$];
@@ -494,8 +550,11 @@ module pinega_bsu_tb;
                        describe_report(reports[expected_index])));
         return;
       end
-      $display("NOTE window %0d cut after %0d of %0d reports", window_number[window_index], window_got,
-               window_count[window_index]);
+      if (cut_notes < CUT_NOTES_MAX) begin
+        $display("NOTE window %0d cut after %0d of %0d reports", window_number[window_index], window_got,
+                 window_count[window_index]);
+        if (++cut_notes == CUT_NOTES_MAX) $display("NOTE further cut windows are not listed");
+      end
       window_cut[window_index] = CUT_OVERRUN;
       next_window();
     end
@@ -776,6 +835,11 @@ module pinega_bsu_tb;
   bit          access_busy = 1'b0;
   logic [31:0] access_rdata;
 
+  // first rising edge of cfg_clk after the last release of cfg_rst_n
+  int          cfg_release_edge = 0;
+  // cfg_clk edges from that release to cfg_ack of an access raised in the first cycle after it
+  int          first_access_edges = -1;
+
   // Called at a falling edge of cfg_clk, asserts the reset at once.
   task automatic pulse_config_reset();
     cfg_reset_busy = 1'b1;
@@ -783,8 +847,21 @@ module pinega_bsu_tb;
     repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
+    cfg_release_edge = cfg_edge_count + 1;
     repeat (2) @(posedge cfg_clk);
     cfg_reset_busy = 1'b0;
+  endtask
+
+  // A request held high through the release must be taken at the third rising edge after it, exactly
+  // like one raised in the first cycle after the reset, so both see cfg_ack at the same edge.
+  task automatic check_held_access(input int ack_edge, input int line);
+    if (first_access_edges < 0) begin
+      fail($sformatf("crst hold on stim.txt line %0d: no earlier access right after a reset", line));
+      return;
+    end
+    if (ack_edge - cfg_release_edge != first_access_edges)
+      fail($sformatf("access held through the reset (stim.txt line %0d): cfg_ack %0d edges after the release, not %0d",
+                     line, ack_edge - cfg_release_edge, first_access_edges));
   endtask
 
   task automatic wait_ack(input bit level, input int line);
@@ -804,11 +881,18 @@ module pinega_bsu_tb;
   task automatic register_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                                  input int phase, input int line);
     bit repeat_access;
+    int raised_edge;
     do begin
       repeat_access = 1'b0;
       wait (!cfg_reset_busy);
 
       @(negedge cfg_clk);
+      if (phase == PHASE_HOLD) begin
+        cfg_reset_busy = 1'b1;
+        fork pulse_config_reset(); join_none
+        @(negedge cfg_clk);
+      end
+      raised_edge = cfg_edge_count + 1;
       cfg_write = write;
       cfg_addr = addr;
       cfg_wdata = wdata;
@@ -827,6 +911,8 @@ module pinega_bsu_tb;
         wait_ack(1'b1, line);
         if (finished) return;
         access_rdata = cfg_rdata;
+        if (phase == PHASE_HOLD) check_held_access(cfg_edge_count, line);
+        else if (raised_edge == cfg_release_edge + 2) first_access_edges = cfg_edge_count - cfg_release_edge;
 
         if (phase == PHASE_ACK) begin
           cfg_reset_busy = 1'b1;
@@ -865,6 +951,7 @@ module pinega_bsu_tb;
 
   task automatic run_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             input int phase, input int line);
+    while (access_busy && !finished) idle_cycle(line);
     access_busy = 1'b1;
     fork
       begin
@@ -875,44 +962,74 @@ module pinega_bsu_tb;
     while (access_busy && !finished) idle_cycle(line);
   endtask
 
+  // A background write runs while the following lines drive the sample stream. Its returned value is
+  // kept for the DROPS check.
+  task automatic start_background_write(input logic [7:0] addr, input logic [31:0] wdata, input int line);
+    while (access_busy && !finished) idle_cycle(line);
+    access_busy = 1'b1;
+    fork
+      begin
+        register_access(1'b1, addr, wdata, PHASE_NONE, line);
+        if (addr == ADDR_DROPS) note_drops(1'b1, 1'b1, int'(access_rdata[15:0]), line);
+        access_busy = 1'b0;
+      end
+    join_none
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // DROPS against the windows cut by overrun
 
-  function automatic void note_drops(input bit write, input int value, input int line);
+  function automatic void note_drops(input bit write, input bit background, input int value, input int line);
     drops_write.push_back(write);
+    drops_background.push_back(background);
     drops_value.push_back(value);
     drops_segment.push_back(segment_now);
-    drops_window.push_back(window_index);
+    drops_window.push_back((window_got > 0 || rpt_valid === 1'b1) ? window_index + 1 : window_index);
     drops_line.push_back(line);
   endfunction
 
-  // Each read of DROPS must count the reports missing from the windows that overrun has cut since
-  // the last write to DROPS. We take those windows to be the ones received up to the read, so a
-  // read is expected after the overrun, as the cases place it.
+  // DROPS restarts at a write from the drops of the same cycle, and the write returns the count before
+  // it. So a read shows the reports missing from the overrun windows of the segment, less a base that
+  // each write moves. We take the windows closed at a read to be the ones passed by the report stream,
+  // and the one it waits for if a report of it has arrived or waits on the pins. So the cases place
+  // the read where the overrun windows can be told that way. A write while no window closes is checked
+  // like a read, and the base becomes that total. A background write may meet a close, so its base is
+  // the old base plus the count that it returned.
   task automatic check_drops();
-    int cleared_from = 0;
     int segment = -1;
+    int base = 0;
     foreach (drops_write[r]) begin
-      int expected = 0;
+      int    total = 0;
+      int    expected;
       string windows = "";
+      string access = drops_write[r] ? "returned" : "read";
       if (drops_segment[r] != segment) begin
         segment = drops_segment[r];
-        cleared_from = 0;
+        base = 0;
       end
-      if (drops_write[r]) begin
-        cleared_from = drops_window[r];
+      if (drops_background[r]) begin
+        if (drops_value[r] == 16'hFFFF) begin
+          fail($sformatf("background write of DROPS on stim.txt line %0d returned 0xFFFF, so reads cannot be checked",
+                         drops_line[r]));
+          return;
+        end
+        base += drops_value[r];
         continue;
       end
-      for (int i = cleared_from; i <= drops_window[r] && i < window_count.size(); i++) begin
+      for (int i = 0; i < drops_window[r] && i < window_count.size(); i++) begin
         if (window_segment[i] == segment && window_cut[i] == CUT_OVERRUN) begin
-          expected += window_count[i] - window_received[i];
-          windows = {windows, $sformatf(" %0d (%0d of %0d)", window_number[i], window_received[i], window_count[i])};
+          total += window_count[i] - window_received[i];
+          if (window_received[i] > 0 || windows.len() < 200)
+            windows = {windows, $sformatf(" %0d (%0d of %0d)", window_number[i], window_received[i],
+                                          window_count[i])};
         end
       end
+      expected = total - base;
       if (expected > 16'hFFFF) expected = 16'hFFFF;
       if (drops_value[r] != expected)
-        fail($sformatf("DROPS read %0d on stim.txt line %0d, but the overrun windows%s miss %0d reports",
-                       drops_value[r], drops_line[r], windows.len() > 0 ? windows : " (none)", expected));
+        fail($sformatf("DROPS %s %0d on stim.txt line %0d, but the overrun windows%s miss %0d reports (base %0d)",
+                       access, drops_value[r], drops_line[r], windows.len() > 0 ? windows : " (none)", total, base));
+      if (drops_write[r]) base = total;
     end
   endtask
 
@@ -932,7 +1049,14 @@ module pinega_bsu_tb;
         OP_WRITE: begin
           run_access(1'b1, op.addr, op.value_a, pending_phase, op.line);
           pending_phase = PHASE_NONE;
-          if (op.addr == ADDR_DROPS) note_drops(1'b1, 0, op.line);
+          if (op.addr == ADDR_DROPS) note_drops(1'b1, 1'b0, int'(access_rdata[15:0]), op.line);
+        end
+        OP_WRITE_BACKGROUND: begin
+          if (pending_phase != PHASE_NONE) begin
+            fail($sformatf("crst phase before the background write on stim.txt line %0d", op.line));
+            return;
+          end
+          start_background_write(op.addr, op.value_a, op.line);
         end
         OP_READ, OP_READ2: begin
           run_access(1'b0, op.addr, '0, pending_phase, op.line);
@@ -943,7 +1067,7 @@ module pinega_bsu_tb;
           if (op.kind == OP_READ2 && access_rdata !== op.value_a && access_rdata !== op.value_b)
             fail($sformatf("register %02h read %08h, expected %08h or %08h (stim.txt line %0d)",
                            op.addr, access_rdata, op.value_a, op.value_b, op.line));
-          if (op.addr == ADDR_DROPS) note_drops(1'b0, int'(access_rdata[15:0]), op.line);
+          if (op.addr == ADDR_DROPS) note_drops(1'b0, 1'b0, int'(access_rdata[15:0]), op.line);
         end
         OP_READY: begin
           ready_mode = op.count;
@@ -978,6 +1102,7 @@ module pinega_bsu_tb;
           end
         end
         OP_END: begin
+          while (access_busy && !finished) idle_cycle(op.line);
           finish_case(op.line);
           return;
         end
@@ -1066,6 +1191,7 @@ module pinega_bsu_tb;
         repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
         @(negedge cfg_clk);
         cfg_rst_n = 1'b1;
+        cfg_release_edge = cfg_edge_count + 1;
         repeat (2) @(posedge cfg_clk);
         cfg_reset_busy = 1'b0;
       end
