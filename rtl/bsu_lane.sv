@@ -83,7 +83,10 @@ module bsu_lane (
   logic stage_l3_start;
   logic stage_l3_finish;
 
-  always_ff @(posedge clk) begin
+  // Every lane keeps its own control pipeline, so that each seed-or-sum select is driven from inside its
+  // lane. Without the keep attribute synthesis merges the equal registers of all lanes into one, which
+  // then drives all 768 accumulator selects across the SRAM zone.
+  (* keep *) always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_l1_valid <= 1'b0;
       stage_l1_start <= 1'b0;
