@@ -2,9 +2,10 @@
 FLOORPLAN_HOME := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 # Outline
-# Placed standard-cell area without taps, in um2, taken from the placed block at RTL freeze.
+# Expected placed standard-cell area without taps, in um2: at LANES = 6 the placed cells (scan flops and
+# repair buffers included) and the hold buffers that the placed netlist needs at the fast corner.
 # The outline is 2:1 with the long edge west and holds cells, taps and SRAMs at FLOORPLAN_UTILIZATION percent.
-export FLOORPLAN_CELL_AREA ?= 7000
+export FLOORPLAN_CELL_AREA ?= 10530
 export FLOORPLAN_UTILIZATION ?= 54
 export PRE_FLOORPLAN_TCL = $(FLOORPLAN_HOME)/floorplan.tcl
 

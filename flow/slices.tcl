@@ -146,11 +146,28 @@ proc compare_keys {a b} {
   return 0
 }
 
+# Widest master of a cell's drive family (SDFHx1 to SDFHx4 in every threshold flavor)
+proc family_width {master} {
+  set family [regsub {_ASAP7_75t_\w+$} [regsub {x\d+(p\d+)?_} [$master getName] {x*_}] {_ASAP7_75t_*}]
+  set widest [$master getWidth]
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[string match $family [$other getName]]} {
+        set widest [expr {max($widest, [$other getWidth])}]
+      }
+    }
+  }
+  return $widest
+}
+
 # Placement
 # Each register goes to the row under its height, on the first free site at or east of its column, and is
-# held FIRM so that global placement fills the logic in around it.
+# held FIRM so that global placement fills the logic in around it. A register keeps room for the widest
+# cell of its family on its east side: the resizer upsizes held cells in place, and the detailed placer
+# stops on two held cells that then overlap (DPL-0033).
 proc place_slices {block plan core_left} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reserve {}
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -170,7 +187,11 @@ proc place_slices {block plan core_left} {
   dict for {name entry} $plan {
     lassign $entry column offset kind where y
     set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
+    set master [$inst getMaster]
+    if {![dict exists $reserve [$master getName]]} {
+      dict set reserve [$master getName] [family_width $master]
+    }
+    set room [dict get $reserve [$master getName]]
     set row_y [expr {$first_row + int(floor(($y * $dbu - $first_row) / $row_height)) * $row_height}]
     if {![dict exists $rows $row_y]} {
       utl::error FLW 932 "No row at [expr {$row_y / double($dbu)}] um for $name."
@@ -180,11 +201,11 @@ proc place_slices {block plan core_left} {
     foreach segment [lsort -integer -index 0 [dict get $rows $row_y]] {
       lassign $segment left right site orient
       set x [expr {max($left, $left + int(ceil(($target - $left) / double($site))) * $site)}]
-      while {$x + $width <= $right && $x - $target < 8 * $dbu} {
+      while {$x + $room <= $right && $x - $target < 8 * $dbu} {
         set clash 0
         if {[dict exists $taken $row_y]} {
           foreach span [dict get $taken $row_y] {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            if {$x < [lindex $span 1] && $x + $room > [lindex $span 0]} {
               set clash 1
               set x [expr {$left + int(ceil(([lindex $span 1] - $left) / double($site))) * $site}]
               break
@@ -207,7 +228,7 @@ proc place_slices {block plan core_left} {
     $inst setOrient $orient
     $inst setLocation $x $row_y
     $inst setPlacementStatus FIRM
-    dict lappend taken $row_y [list $x [expr {$x + $width}]]
+    dict lappend taken $row_y [list $x [expr {$x + $room}]]
     incr placed
   }
   return $placed
