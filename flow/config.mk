@@ -11,7 +11,12 @@ export PLATFORM = asap7
 DESIGN_JSON := $(PROJECT_DIR)/design.json
 VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export VERILOG_FILES
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Constraints
+# The flow reads the functional constraints through flow.sdc, which leaves scan_en free for the repairs.
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
 
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -33,6 +38,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIER_SEPARATOR = .
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 export TMPDIR = /tmp
 
 # Floorplan, macros, pins and power grid
@@ -45,5 +51,27 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 
 # Placement and repair
-export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is built on LVT buffers with clock wires estimated on M5, and timing is repaired in our own hook
+# once the constraints have been read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLOCK_WIRE_LAYER = M5
+
+# Hold is repaired at the fast corner from the tree on. The margin covers timing inside the chip, which
+# reads hold a few ps worse than the block alone. Every ps of it costs hold buffers on the scan chains:
+# on the first tree 1,900 endpoints were below 0 ps, 3,500 below 10 ps and 9,900 below 20 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_report.tcl

@@ -3,7 +3,14 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
-FLOW_WORK ?= $(FLOW_ROOT)/build/pinega_bsu
+# CI variant of placement
+# CI (CI=true) places in a folder of its own, on 8 threads and without the timing-driven mode of global
+# placement. Its checks read the constraints, the macros and the supplies, none of which depend on that
+# mode, and the run then keeps within CI's 20 minutes. FLOW_CI_PLACE=1 asks for it outside CI.
+FLOW_CI_PLACE ?= $(if $(filter true,$(CI)),1,0)
+PLACE_SETTINGS = $(if $(filter 1,$(FLOW_CI_PLACE)),GPL_TIMING_DRIVEN=0)
+
+FLOW_WORK ?= $(FLOW_ROOT)/build/pinega_bsu$(if $(filter 1,$(FLOW_CI_PLACE)),_ci)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pinega_bsu/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOORPLAN_MK ?= $(FLOW_DIR)/floorplan.mk
@@ -11,39 +18,49 @@ FLOORPLAN_MK ?= $(FLOW_DIR)/floorplan.mk
 # The platform sets its own DONT_USE_CELLS, so ours goes on the command line. DFFHQx4 has no scan twin,
 # and the clock gates stay usable because the RTL instantiates them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
-FLOW_THREADS = 4
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_THREADS ?= $(if $(filter 1,$(FLOW_CI_PLACE)),8,4)
+orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(1) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS = $(call orfs_make,$(FLOW_THREADS))
+ORFS_ROUTE = $(call orfs_make,$(ROUTE_THREADS))
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-place cts route finish flow-force
 
 # Content stamps
 # A stage is redone when the hash of its inputs, its settings and the stamp of the stage before it changes.
-# The stamp file is rewritten only then, so make compares its date with the stage's database.
+# The stamp file is rewritten only then, so make compares its date with the stage's database. A stage's
+# settings are config.mk down to the heading of the next stage, and the make variables given on the
+# command line (the work folder and thread count aside).
+FLOW_OVERRIDES = $(filter-out FLOW_WORK=% FLOW_THREADS=% FLOW_CI_PLACE=%,$(MAKEOVERRIDES))
+
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: $(3) flow-force
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $$(@D)
-	@cat $(2) $(4) > $$@.in
-	@echo '$(FLOW_DONT_USE) $(VERILOG_FILES)' >> $$@.in
+	@sed -n '1,/^# $(5)$$$$/p' $(FLOW_DIR)/config.mk > $$@.in
+	@cat $(2) $(4) >> $$@.in
+	@echo '$(FLOW_DONT_USE) $(VERILOG_FILES) $(FLOW_OVERRIDES) $(PLACE_SETTINGS)' >> $$@.in
 	@sha256sum < $$@.in > $$@.new
 	@rm $$@.in
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 RTL_INPUTS = $(or $(VERILOG_FILES),$(FLOW_ROOT)/design.json $(wildcard $(FLOW_ROOT)/rtl/*))
-SYNTH_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_ROOT)/constraints/func.sdc $(RTL_INPUTS)
-FLOORPLAN_INPUTS = $(FLOW_DIR)/config.mk $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
+SYNTH_INPUTS = $(FLOW_DIR)/flow.sdc $(FLOW_ROOT)/constraints/func.sdc $(RTL_INPUTS)
+FLOORPLAN_INPUTS = $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
-PLACE_INPUTS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
+PLACE_INPUTS = $(FLOW_DIR)/scan.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
+CTS_INPUTS = $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/route.tcl
+FINISH_INPUTS = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/finish_report.tcl
 
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),,))
-$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(FLOW_STAMPS)/synth.sha))
-$(eval $(call content_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_STAMPS)/floorplan.sha))
-$(eval $(call content_stamp,cts,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/3_place.odb,$(FLOW_STAMPS)/place.sha))
-$(eval $(call content_stamp,route,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/cts.sha))
-$(eval $(call content_stamp,finish,$(FLOW_DIR)/config.mk,$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/route.sha))
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),,,Floorplan.*))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(FLOW_STAMPS)/synth.sha,Placement.*))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_STAMPS)/floorplan.sha,Clock tree.*))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(FLOW_STAMPS)/place.sha,Routing.*))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/cts.sha,Finishing.*))
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/route.sha,end of settings))
 
 # Synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -63,7 +80,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) $(PLACE_SETTINGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -137,20 +154,45 @@ if {[llength $$faults]} { error "check: [llength $$faults] faults" }
 puts "check: placed design passes"
 endef
 
-# Clock tree, routing and finishing (stock ORFS steps for now)
+# Clock tree, with our own repair after it
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
 
+# Routing
+# Detailed routing starts only when global routing has left no overflow (global_route stops on it) and
+# the repaired design is within ROUTE_SETUP_LIMIT (ps) of setup and meets hold. The repair at global
+# route meets setup, and the few paths that the incremental reroute after it leaves short have gained
+# on the detailed routes, so up to 40 ps counts as nearly met.
+ROUTE_THREADS = 8
+ROUTE_SETUP_LIMIT = -40
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pinega_bsu/base
+
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
 
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	python3 -c "$$GRT_JUDGEMENT" $(FLOW_LOGS)/5_1_grt.json $(ROUTE_SETUP_LIMIT)
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+define GRT_JUDGEMENT
+import json, sys
+metrics = json.load(open(sys.argv[1]))
+setup = float(metrics["globalroute__timing__setup__ws"])
+hold = float(metrics["globalroute__timing__hold__ws"])
+print(f"global route: worst setup slack {setup:.1f}, worst hold slack {hold:.1f}")
+if setup < float(sys.argv[2]) or hold < 0:
+    sys.exit("global route: timing too far from met for detailed routing")
+endef
+export GRT_JUDGEMENT
+
+# Finishing: fill cells come with routing, then the final report and the GDS
 finish: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 flow-force:

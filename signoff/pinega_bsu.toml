@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/pinega_bsu/base/1_synth.v"
-odb = "build/flow/results/asap7/pinega_bsu/base/6_final.odb"
-gds = "build/flow/results/asap7/pinega_bsu/base/6_final.gds"
+synth = "build/pinega_bsu/results/asap7/pinega_bsu/base/1_2_yosys.v"
+odb = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.odb"
+gds = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

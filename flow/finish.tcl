@@ -1,0 +1,7 @@
+# Final report
+
+# Resistance of M8 and M9
+# The platform gives the chip grid layers no resistance, which stops the drop analysis (PSM-0021). These
+# are the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
