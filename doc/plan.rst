@@ -128,26 +128,42 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 2:1 with the long edge west, at 54 % utilization of the core by
-cells, taps and macros. The eight SRAMs take 8 x 16.72 x 84 = 11,236 um2.
+cells, taps and macros. At six lanes (see Lane count) the SRAMs take 6 x 16.72 x 84 = 8,427 um2. The
+outline is set from 10,530 um2 of cells, the first placed area plus an estimate of the hold buffers
+(run 03), and about 270 um2 of taps. So the core holds 10,530 + 270 + 8,427 = 19,226 um2 at 54 %, which
+is 35,604 um2, or 133.38 x 266.76 um in whole rows. The die adds 1.08 um on the west and east and 2.16 um
+on the south and north (135.54 x 271.08 um). The placed block reads 52.3 %, and 55.2 % after the tree.
 
 The west edge carries the three streams, 1,116 pins in the neighbour's order, south to north: the tags
 and handshakes of the three streams, then ``rpt_data``, then eight bands, band k holding input port k and
 then beam k (128 pins). Pins sit on track multiples, M4 every 6th track (0.288 um) and M6 every 6th track
-(0.384 um) clear of the M6 straps, taken in pin order on whichever layer has the next free track. That is
-about 5.6 pins per um, so the pins need about 200 um of edge, and the bands are spread to line up with the
-SRAM rows. The register port, clocks, resets and scan pins are on the south edge.
+(0.384 um), taken in pin order on whichever layer has the next free track. The M6 straps have a pitch of
+5.376 um (14 M6 pin slots), so exactly 2 of every 14 M6 slots are lost under them. That leaves about 5.7
+pins per um, so the eight bands need about 179 um. A lane's band starts in its SRAM row, and a band whose
+beam has no lane follows the band before it. At six lanes the bands come out packed against the top of
+the SRAM stack (band 0 from y = 89.6 um to band 7 at 268.8 um), and the head of tags and ``rpt_data``
+sits at the south end (2.3 to 18.2 um). The register port, clocks, resets and scan pins are spread along
+the south edge on M5, clear of its straps.
 
 From west to east the block has three zones. The DFT zone is bit-sliced by band. The input and output
 registers sit at the pins, and each DFT stage is a column of registers in pin order. A butterfly stage
 pairs bands 4, 2 and 1 apart, and each stage's registers are placed in the band of the beam they will feed,
 so the port slices turn into beam slices inside the DFT. The lane front zone holds, in each band, the
-rounding and products of that beam. The SRAM zone holds a 3 x 3 grid of slots, three SRAMs high
-(3 x 84 = 252 um). Column 1 is R0 with its pins facing west into a 14 um channel. Column 2 is mirrored (MY),
-back to back with column 1, with its pins facing east into a 21 um shared channel. Column 3 is R0 against
-the east edge, with its pins facing west into the same channel. The channels are placeable (rows of 14 um
-and more get taps) and hold each lane's accumulators, seed and write-back registers and hold buffers next
-to its SRAM pins. Rows hold lanes 0 and 1 (south), 2 to 4, and 5 to 7 (north). The free south slot holds
-the selector, whose report register sits by the ``rpt_data`` pins.
+rounding and products of that beam. Together they take the 48.2 um west of the SRAM zone.
+
+The SRAM zone holds three columns of SRAMs. Column 1 is R0 with its pins facing west into a 14 um
+channel. Column 2 is mirrored (MY), back to back with column 1, with its pins facing east into a 21 um
+shared channel. Column 3 is R0 against the east edge, with its pins facing west into the same channel.
+The channels are placeable (rows of 14 um and more get taps) and hold each lane's accumulators, seed and
+write-back registers and hold buffers next to its SRAM pins. At eight lanes the columns stand three SRAMs
+high (3 x 84 = 252 um). At six they stand two high at the north edge, lanes 0 to 2 (beams 0, 1, 2) in the
+lower row from y = 100.9 um and lanes 3 to 5 (beams 5, 6, 7) in the upper row from 184.9 um, so the
+stack's top lies on the M4 pitch. The strip of about 99 um under the stack is free across the whole
+width. The placer puts the selector there without a region, with the report registers beside the
+``rpt_data`` pins and the gather register at the mouth of the shared channel.
+
+Run 03 found the DFT zone and the west pins beside the bands the most crowded at global route (mean 76 to
+80 % of the routing resources), and the south strip the least (44 %), with no overflow.
 
 Power grid
 ----------
@@ -161,6 +177,9 @@ is 2 % of the supply per rail.
 Lane count
 ----------
 
-Eight lanes are planned, and 6 to 8 are accepted after trial synthesis. Fewer lanes drop the outermost
-beams, beam 4 first and then beam 3. The DFTs and the 512-bit beamspace stream stay whole. The count is set
-from the placed cell count including the SRAM hold buffers, to come nearest 54,000 placed cells.
+Eight lanes were planned, and 6 to 8 are accepted after trial synthesis. Fewer lanes drop the outermost
+beams, beam 4 first and then beam 3. The DFTs and the 512-bit beamspace stream stay whole. The trial
+synthesis at eight lanes gave 76,529 cells (run 01), and a lane is about 6,200 cells, so six lanes come
+nearest 54,000 placed cells. At six lanes the block places at 66,943 cells (run 03). The tree and hold
+repair then add about 12,000 cells, mostly hold buffers on scan and data paths between gated branches of
+the tree, and far fewer at the SRAM inputs than the plan's five buffers per input.

@@ -1,0 +1,54 @@
+Runs
+====
+
+Slack is at SS in mode ``func``, hold at FF, both from the flow's own reports unless a sign-off run is
+named. Area is standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - 01 trial synthesis, LANES = 8
+     - 42e1e3c
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 76,529, 10,398
+   * - 02 placement, LANES = 8
+     - 42e1e3c
+     - detailed placement
+     - -19.2
+     - -177
+     - -12.4
+     -
+     -
+     - 76,762, 11,379
+   * - 03 placement, LANES = 6
+     - 994aef2
+     - detailed placement
+     - +6.6
+     - 0
+     - -12.2
+     - 0 (trial global route)
+     -
+     - 66,943, 9,917
+   * - 04 tree and global route, LANES = 6
+     - e84bffe
+     - global route
+     - -29.9
+     - -146
+     - +8.5
+     - 0
+     -
+     - 79,287, 11,074
