@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 LANES := 6
 
 .DEFAULT_GOAL := test
-.PHONY: test model-test vectors vectors-check function early check-floorplan reset-x signoff
+.PHONY: test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture
 
 include flow/flow.mk
 include tb/bench.mk
@@ -46,6 +46,21 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 reset-x:
 	scripts/reset_x.sh
 
-# Full sign-off from a clean checkout
+# Scan shift through every chain of the final netlist
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains.txt
+
+# Every scripted register in its band and order after routing
+check-slices: $(FLOW_RESULTS)/6_final.odb
+	SLICES_DB=$(FLOW_RESULTS)/6_final.odb timeout 900 openroad -no_init -no_splash -exit scripts/check_slices.tcl
+
+# Layout picture for the README
+PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -no_splash scripts/layout_picture.tcl
+
+# Full sign-off from a clean checkout, then the project's own checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pinega_bsu -j $(SIGNOFF_CORES)
+	$(MAKE) scan-shift check-slices reset-x

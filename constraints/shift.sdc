@@ -61,3 +61,9 @@ set_output_delay {*}$at_cfg_clk -min 0 $cfg_outputs
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] [expr {$port_delay + $tester_period}]
 # Asynchronous reset pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Functional paths between the clocks
+# In shift every scan flop takes its scan input, and no chain runs from a cfg_clk flop into a clk flop
+# (the cfg_clk flops sit at the tail of one chain, behind its lockup latch). So the functional data
+# paths from cfg_clk into clk are never captured in this mode, and their hold is not timed here.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

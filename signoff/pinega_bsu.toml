@@ -26,10 +26,42 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.hold_write", "u_cdc.hold_address", "u_cdc.hold_wdata", "u_cdc.read_hold"]
+from = ["u_cdc.request_write", "u_cdc.request_address", "u_cdc.request_wdata", "u_cdc.read_hold"]
 reason = "held from a request start to the next, and taken only behind the synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-reason = "both resets are asynchronous at the pin and enter reset synchronizers in each domain that uses them"
+from = ["rst_n"]
+to = ["u_reset_sync.first_flop", "u_reset_sync.reset_out_n"]
+modes = ["func"]
+reason = "asynchronous at the pin, into the compute domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cdc.u_cfg_reset_sync.first_flop", "u_cdc.u_cfg_reset_sync.reset_out_n", "u_cdc.u_port_reset_sync.first_flop", "u_cdc.u_port_reset_sync.reset_out_n"]
+modes = ["func"]
+reason = "asynchronous at the pin, into the reset synchronizers of the register port's two halves"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches 16 chains after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the chain with the cfg_clk flops passes from clk to cfg_clk"
+
+# Constant and unread bits of the ports
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]", "rpt_data[23]"]
+reason = "no register has these bits and the identifier holds 0 there, and report bit 23 is 0 by the report layout"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable field is IDLE[19:0], so bits 20 to 31 of a write are ignored"
