@@ -40,7 +40,7 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets on the globally placed database
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	FLOORPLAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb timeout 900 $(ORFS) run \
-	  RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
 
 # Four-state reset simulation in Icarus
 reset-x:

@@ -65,5 +65,6 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # Functional paths between the clocks
 # In shift every scan flop takes its scan input, and no chain runs from a cfg_clk flop into a clk flop
 # (the cfg_clk flops sit at the tail of one chain, behind its lockup latch). So the functional data
-# paths from cfg_clk into clk are never captured in this mode, and their hold is not timed here.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# paths from cfg_clk into clk registers are never captured in this mode, and their hold is not timed
+# here. The scan output behind the cfg_clk flops keeps its hold check.
+set_false_path -hold -from [get_clocks cfg_clk] -to [all_registers -clock clk]
