@@ -33,7 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
-# The stock adder map (FAx1, HAxp5) and the built-in ABC pass give adders too slow for 1 GHz at SS.
+# The stock adder map (FAx1, HAxp5) and the built-in ABC pass give adders too slow for 1 GHz at SS, and the
+# stock ABC script turns the prefix adders back into ripples: synth.tcl maps with abc.script instead.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -47,7 +47,8 @@ $(FLOW_STAMPS)/$(1).sha: $(3) flow-force
 endef
 
 RTL_INPUTS = $(or $(VERILOG_FILES),$(FLOW_ROOT)/design.json $(wildcard $(FLOW_ROOT)/rtl/*))
-SYNTH_INPUTS = $(FLOW_DIR)/flow.sdc $(FLOW_ROOT)/constraints/func.sdc $(RTL_INPUTS)
+SYNTH_INPUTS = $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/flow.sdc $(FLOW_ROOT)/constraints/func.sdc \
+  $(RTL_INPUTS)
 FLOORPLAN_INPUTS = $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
 PLACE_INPUTS = $(FLOW_DIR)/scan.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
