@@ -54,3 +54,7 @@ argument that repair had met setup before the reroute. The DFT adder mapping is 
 
 Clock latency at global route is 340 to 525 ps at SS and 200 to 312 ps at FF. The input registers sit up
 to 43 ps from the mean arrival, which sign-off's port-skew rule may not accept. That is not checked yet.
+
+Detailed routing of this run did not finish. Its first iteration left 15,962 violations after 17 minutes
+at about 28 GB, and the run was ended at 15:54, halfway through the second iteration (11,507 violations),
+together with the shell that had started it. No routed figures come from it.

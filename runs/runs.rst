@@ -44,7 +44,7 @@ named. Area is standard cells without taps and fill.
      -
      - 66,943, 9,917
    * - 04 tree and global route, LANES = 6
-     - e84bffe
+     - 994aef2 netlist, e84bffe settings
      - global route
      - -29.9
      - -146
@@ -52,3 +52,21 @@ named. Area is standard cells without taps and fill.
      - 0
      -
      - 79,287, 11,074
+   * - 05 placement, stock ABC script
+     - 4a8dadd
+     - detailed placement
+     - -83.6
+     - -756
+     - -12.0
+     -
+     -
+     - 64,565 synthesized
+   * - 05 placement, one ABC mapping with choices
+     - 79ab530
+     - detailed placement
+     - +58.9
+     - 0
+     - -12.2
+     -
+     -
+     - 64,860 synthesized, 9,047

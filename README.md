@@ -21,7 +21,7 @@ listed in signoff/pending and under Open items below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +6.6 ps after placement (ideal clocks) | 03 |
+| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +58.9 ps, TNS 0 after placement (ideal clocks) | 05 |
 | Configuration clock | 250 MHz, asynchronous | met in the placed run | 03 |
 | Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`) | bench, workload |
 | Beamspace latency | fixed, at most 9 cycles | 8 on every sample | bench, workload |
