@@ -35,6 +35,18 @@ listed in signoff/pending and under Open items below.
 | Scan | 16 balanced chains, 200 MHz shift | 16 chains stitched by location | 03 |
 | Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; early run passes | CI |
 
+## Open items
+
+- The full sign-off run has not been made. The first routed run at six lanes (run 06) is the input of the
+  next one, and every miss it finds goes into signoff/pending with its figure.
+- Static IR drop, DRC and LVS of the GDS, gate-level simulation, equivalence and power have not been run.
+- Six lanes place at about 67,000 cells and reach about 78,000 after the tree and hold repair, against the
+  54,000 of the requirements. Six is the fewest lanes allowed.
+- The input registers sit up to 43 ps from the mean clock arrival after the tree (run 04), which sign-off's
+  port-skew rule may not accept.
+- The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
+  reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
+
 ## Layout of the repository
 
 | Folder | Content |
