@@ -70,3 +70,12 @@ named. Area is standard cells without taps and fill.
      -
      -
      - 64,860 synthesized, 9,047
+   * - 06 first routed run
+     - 79ab530
+     - GDS
+     - -18.7
+     - -62.8
+     - -14.7
+     - 0
+     - 3 (router)
+     - 66,923 placed, 10,049 placed area

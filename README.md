@@ -10,13 +10,14 @@ flat on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
 
 <img src="runs/layout.png" width="240" alt="Placed Pinega-BSU: DFT green, lanes yellow, ingress and egress cyan, selector red, control magenta">
 
-The picture is the placed block (run 03 in runs/): the six SRAMs two high at the north edge, the
+The picture is the routed block (run 06 in runs/): the six SRAMs two high at the north edge, the
 bit-sliced DFT and lane columns along the west edge, and the selector in the south strip.
 
 ## Status
 
 The block is **not signed off**. RTL, bench, constraints and the flow through placement are complete at
-full size; clock tree, routing and GDS have been run but the full sign-off run has not. What is open is
+full size. The first run to GDS (run 06) misses setup by 18.7 ps and hold by 14.7 ps and leaves three
+router violations, and the full sign-off run has not been made. What is open is
 listed in signoff/pending and under Open items below.
 
 | Target | Specification | Measured | Run |
@@ -30,15 +31,19 @@ listed in signoff/pending and under Open items below.
 | Utilization | 54 % | 52.3 % placed, 55.2 % after the tree | 03 |
 | Outline | 2:1, long edge west | die 135.54 x 271.08 um, core 133.38 x 266.76 um | 03 |
 | SLVT share | at most 25 % of cells | 13.7 % | 03 |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | as set; routed run in progress | 04 |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | routed, 3 router violations (M4 spacing between SRAM rows) | 06 |
+| Routed timing | setup and hold met | WNS -18.7 ps, TNS -62.8 ps, hold -14.7 ps (flow's report) | 06 |
 | Static IR drop | 2 % per rail | not yet run | |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains stitched by location | 03 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 06 |
+| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 06 |
 | Sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants pass; early run passes | CI |
 
 ## Open items
 
-- The full sign-off run has not been made. The first routed run at six lanes (run 06) is the input of the
-  next one, and every miss it finds goes into signoff/pending with its figure.
+- The full sign-off run has not been made. Run 06 is the first routed run, and every miss that the sign-off
+  run finds goes into signoff/pending with its figure.
+- The two SRAM rows abut, which leaves three M4 spacing violations, and routed timing misses by 18.7 ps
+  (setup) and 14.7 ps (hold).
 - Static IR drop, DRC and LVS of the GDS, gate-level simulation, equivalence and power have not been run.
 - Six lanes place at about 67,000 cells and reach about 78,000 after the tree and hold repair, against the
   54,000 of the requirements. Six is the fewest lanes allowed.
