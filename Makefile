@@ -11,6 +11,7 @@ LANES := 6
 .PHONY: test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture
 
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 
 # What CI runs on every landing
@@ -63,4 +64,4 @@ picture:
 # Full sign-off from a clean checkout, then the project's own checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pinega_bsu -j $(SIGNOFF_CORES)
-	$(MAKE) scan-shift check-slices reset-x
+	$(MAKE) scan-shift check-slices check-targets reset-x handoff
