@@ -42,9 +42,9 @@ missing. A view is made again whenever the content of a result changes.
 Each timing view is written in an OpenROAD session of its own with only that corner's libraries loaded,
 because with both loaded the fast view takes the slow clock-to-output times. The views come from the
 functional constraints with the port driving cells left out, since the chip times its own drivers and a
-driver in the constraints is counted into every arc from its port. In that mode
-``scan_en`` is held low, so the scan ports have no arcs. The views carry no on-chip variation derate,
-and the chip's timing applies its own, as for any cell.
+driver in the constraints is counted into every arc from its port. In that mode ``scan_en`` is held low,
+so the scan ports have no arcs. The views carry no on-chip variation derate, and the chip's timing
+applies its own, as for any cell.
 
 The kit has one set of extraction rules, so the two SPEF files come from the same extraction. The
 corners differ in their cell libraries only.
@@ -123,9 +123,9 @@ The south edge carries, from west to east, ``scan_in[0]`` to ``scan_in[15]``, ``
 Power
 -----
 
-The block has one supply pair, ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, with pins on its M9 straps only. Its
-grid runs from the M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, which carry the chip grid
-and are drawn in the block. The chip therefore draws no grid of its own over the block and feeds the M9
+The block has one supply pair, ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, with pins on its M9
+straps only. Its grid runs from the M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, which
+carry the chip grid and are drawn in the block. The chip therefore draws no grid of its own over the block and feeds the M9
 straps from its bumps.
 
 .. list-table::
@@ -177,8 +177,8 @@ Clocks and resets
      - ``BUFx4_ASAP7_75t_R``, ``BUFx8_ASAP7_75t_R``
 
 The chip must drive each clock pin at least as strongly as the cell that the block was closed with in
-that mode. The block's own tree starts at the pin, and its insertion delay is given in the timing views (``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock pin) and below. Every arc of the views counts from the clock pin, so
+that mode. The block's own tree starts at the pin, and its insertion delay is given in the timing views
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin) and below. Every arc of the views counts from the clock pin, so
 the chip balances its tree against the views and needs no other figure.
 
 .. list-table:: Clock pins in the timing views of run 06 (rising edge, from the pin, without derate)
@@ -263,10 +263,10 @@ Scan
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, balanced within one flop and stitched
 by location after placement (707 or 708 flops each in run 06). Every flop is a scan flop except the six
-reset synchronizer flops. To shift,
-the tester holds ``scan_en`` high and drives one 200 MHz clock onto both ``clk`` and ``cfg_clk``. The
-``cfg_clk`` flops form the tail of one chain behind a lockup latch. In functional mode ``scan_en`` must be
-low, and every ``scan_out`` is then held low by an AND gate with ``scan_en``.
+reset synchronizer flops. To shift, the tester holds ``scan_en`` high and drives one 200 MHz clock onto
+both ``clk`` and ``cfg_clk``. The ``cfg_clk`` flops form the tail of one chain behind a lockup latch. In
+functional mode ``scan_en`` must be low, and every ``scan_out`` is then held low by an AND gate with
+``scan_en``.
 
 The scan definition ``scan_chains.txt`` is plain text in shift order. Lines starting with ``#`` are
 comments, and each chain starts with a header line, followed by one line for each cell in the order in
@@ -316,8 +316,8 @@ What was run
 
 The views were made by ``make handoff`` from the final database of run 06, and the Liberty files and the
 abstract were read back into OpenROAD. The GDS holds the six SRAMs as empty cells. The netlist without
-supplies equals the flow's own final netlist in size, and both SPEF files equal the flow's extraction.
-Not run: timing of a chip against these views, and DRC or LVS of the GDS.
+supplies is identical to the flow's own final netlist, and both SPEF files equal the flow's extraction
+apart from their date line. Not run: timing of a chip against these views, and DRC or LVS of the GDS.
 
 ``make check-targets`` holds the final database to the targets that sign-off does not measure. On run 06:
 
