@@ -125,8 +125,8 @@ Power
 
 The block has one supply pair, ``VDD`` (0.7 V nominal, 0.63 V at SS) and ``VSS``, with pins on its M9
 straps only. Its grid runs from the M1 and M2 rails through M5, M6 and M7 straps to M8 and M9, which
-carry the chip grid and are drawn in the block. The chip therefore draws no grid of its own over the block and feeds the M9
-straps from its bumps.
+carry the chip grid and are drawn in the block. The chip therefore draws no grid of its own over the
+block and feeds the M9 straps from its bumps.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,8 @@ Clocks and resets
 
 The chip must drive each clock pin at least as strongly as the cell that the block was closed with in
 that mode. The block's own tree starts at the pin, and its insertion delay is given in the timing views
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin) and below. Every arc of the views counts from the clock pin, so
-the chip balances its tree against the views and needs no other figure.
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin) and below. Every arc of the views
+counts from the clock pin, so the chip balances its tree against the views and needs no other figure.
 
 .. list-table:: Clock pins in the timing views of run 06 (rising edge, from the pin, without derate)
    :header-rows: 1

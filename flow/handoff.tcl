@@ -45,8 +45,8 @@ if {$view eq "layout"} {
   read_spef -corner $view $out/${design}_$view.spef
 
   # Constraints without port drivers
-  # write_timing_model counts a port's driving cell into every arc from that port (25 ps on the clock), and
-  # the chip times its own drivers, so the view is made from a copy of the functional constraints without them.
+  # write_timing_model counts a port's driving cell into every arc from that port, and the chip times its
+  # own drivers, so the view is made from a copy of the functional constraints without them.
   set source [open $::env(HANDOFF_SDC)]
   set lines [split [read $source] "\n"]
   close $source

@@ -71,7 +71,8 @@ proc clock_figures {corner} {
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set skew [expr {$latest - $earliest}]
     set sram {}
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram_256x128" *] -filter "name == clk"] {
+    set srams [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+    foreach pin [get_pins -quiet -of_objects $srams -filter "name == clk"] {
       lappend sram [get_property $pin arrival_max_rise]
     }
     set figure [format "skew %.0f ps, limit %.0f ps, insertion %.0f / %.0f / %.0f ps (min, mean, max of %d flops)" \
