@@ -28,9 +28,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
-# The register port's limits bind cfg_clk in this mode too, so its driver is the port's BUFx4.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports cfg_clk]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {rpt_valid rpt_data[*]}]

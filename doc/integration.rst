@@ -174,7 +174,7 @@ Clocks and resets
      - 250 MHz, asynchronous to ``clk``
      - the same tester clock as ``clk``
      - 120 ps, 8 ps
-     - ``BUFx4_ASAP7_75t_R``, ``BUFx8_ASAP7_75t_R``
+     - ``BUFx8_ASAP7_75t_R``, ``BUFx8_ASAP7_75t_R``
 
 The chip must drive each clock pin at least as strongly as the cell that the block was closed with in
 that mode. The block's own tree starts at the pin, and its insertion delay is given in the timing views

@@ -45,6 +45,11 @@ name = ["*"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# clock pins, ahead of the cfg_* entry, which would otherwise bind cfg_clk
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
 # ports in functional mode
 [[timing.port]]
 name = ["in_*"]
@@ -74,10 +79,6 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]
-name = ["clk", "cfg_clk"]
-driver = "BUFx8_ASAP7_75t_R"
-
 # every other port, and every port in scan shift: 40 % of its clock
 [[timing.port]]
 name = ["*"]
@@ -94,3 +95,8 @@ min = 1.0
 [[goal]]
 figure = "bench_beamspace_latency_cycles"
 max = 9
+
+# outline at RTL freeze: 54 % utilization at 2:1, die 135.54 x 271.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 36750
