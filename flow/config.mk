@@ -55,6 +55,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 # Placement and repair
 export TNS_END_PERCENT = 100
 
+# Wire parasitics of every estimate, fitted to the extraction of a routed block (flow/set_rc.tcl). With the
+# platform's values the worst setup path of run 08 read +53.4 ps at global route and -2.4 ps extracted; with
+# the fitted ones it read +2.0 ps.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Clock tree
 # The tree is built on LVT buffers with clock wires estimated on M5, and timing is repaired in our own hook
 # once the constraints have been read again against the built tree.

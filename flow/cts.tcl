@@ -199,11 +199,12 @@ proc branch_pin {clock_pin nesting} {
 # leaf buffer, spread along the whole column: in the routed run of 724da53 a leaf of u_dft_v's stage-7
 # registers spanned y = 100.7 to 268.4 um, and 76 flop clock pins saw up to 165 ps of slew at TT, where
 # sign-off allows 60. Each leaf whose registers span more than LEAF_SPAN is split: its registers are taken
-# in order along the long side, cut into groups at most LEAF_GROUP_SPAN long, and each group gets a buffer
-# of its own at its centre.
+# in order along the long side and cut into groups at most LEAF_GROUP_SPAN long. The group nearest the
+# leaf buffer stays on it, and every other group gets a copy of that buffer at its centre, driven from the
+# same net. Run 08 hung the groups one level below the leaf buffer instead, and those 604 registers were
+# clocked up to 100 ps after the rest of their branch, most of the 172 ps of skew after routing.
 set ::leaf_span 40.0
 set ::leaf_group_span 25.0
-set ::leaf_cell BUFx4_ASAP7_75t_L
 
 proc split_long_leaves {} {
   set block [ord::get_db_block]
@@ -218,14 +219,23 @@ proc split_long_leaves {} {
     }
   }
   dict for {name net} $leaves {
-    set driver [clock_pin_driver [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]
-    if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set db_net [sta::sta_to_db_net $net]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL"} continue
     set sinks {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
-      lappend sinks [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin]
+      lappend sinks [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
     }
     if {[llength $sinks] < 2} continue
     set xs [lmap sink $sinks {lindex $sink 0}]
@@ -233,6 +243,7 @@ proc split_long_leaves {} {
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {max($dx, $dy) <= $::leaf_span} continue
+
     set axis [expr {$dy >= $dx ? 1 : 0}]
     set sinks [lsort -real -index $axis $sinks]
     set groups {}
@@ -245,19 +256,50 @@ proc split_long_leaves {} {
       lappend group $sink
     }
     lappend groups $group
+
+    # The leaf buffer keeps the group nearest to it.
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {double([lindex [list $driver_x $driver_y] $axis]) / $dbu}]
+    set kept 0
+    set best ""
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set along [lmap sink [lindex $groups $index] {lindex $sink $axis}]
+      set centre [expr {[tcl::mathop::+ {*}$along] / [llength $along]}]
+      if {$best eq "" || abs($centre - $driver_at) < $best} {
+        set best [expr {abs($centre - $driver_at)}]
+        set kept $index
+      }
+    }
+
+    set index 0
     foreach group $groups {
-      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      insert_buffer -buffer_cell $::leaf_cell -load_pins [lmap sink $group {lindex $sink 2}] \
-        -location [list $cx $cy] -buffer_name clkleaf_ -net_name clkleaf_net_
-      incr buffers
+      if {$index != $kept} {
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set copy [odb::dbInst_create $block [$driver getMaster] "clkleaf_[incr ::leaf_copies]"]
+        $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $copy setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block "clkleaf_net_$::leaf_copies"]
+        $group_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm Y] connect $group_net
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+        incr buffers
+      }
+      incr index
     }
     puts [format "cts: leaf %s split: %d registers over %.0f um in %d groups" $name [llength $sinks] \
       [expr {max($dx, $dy)}] [llength $groups]]
     incr split
   }
-  puts "cts: $split long leaves split with $buffers buffers"
+  global_connect
+  puts "cts: $split long leaves split with $buffers buffers beside their leaf buffers"
 }
+set ::leaf_copies 0
 
 proc balance_clock_branches {clock} {
   set block [ord::get_db_block]
@@ -294,7 +336,7 @@ proc balance_clock_branches {clock} {
   set inserted 0
   set target ""
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set means {}
     dict for {key pins} $branches {
       set sum 0.0
@@ -330,6 +372,10 @@ proc balance_clock_branches {clock} {
       break
     }
     # A chain of n buffers adds about n steps and the first buffer's extra: as many as the shortfall asks for.
+    # The buffers go in on the placement estimate, since insert_buffer refuses to edit under global-route
+    # parasitics (EST-0104), and the incremental global route then routes their nets.
+    estimate_parasitics -placement
+    global_route -start_incremental
     foreach {key shortfall} $late {
       set count [expr {max(1, int(($shortfall - $::balance_first_extra) / $::balance_step + 0.5))}]
       set pin [dict get $pin_of $key]
@@ -347,6 +393,7 @@ proc balance_clock_branches {clock} {
           -buffer_name clkbal_${clock}_ -net_name clkbal_${clock}_net_
       }
     }
+    global_route -end_incremental -allow_congestion
   }
   puts "cts: $clock: $inserted balancing buffers"
 }
@@ -354,6 +401,14 @@ proc balance_clock_branches {clock} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_long_leaves
+
+# Branches are balanced on global routes
+# On the placement estimate the branch means of run 08 ended within 12 ps of each other, and 71 ps apart
+# once routed, since the estimate takes every clock wire for M5 while the router puts each on its own
+# layers with its own detours. On global routes of the same tree the branch means came within 7.5 ps
+# (standard deviation) of the routed ones, against 13 ps on the placement estimate.
+source [file join [file dirname $::env(POST_CTS_TCL)] route.tcl]
+global_route -allow_congestion
 foreach clock {clk cfg_clk} {
   balance_clock_branches $clock
 }
@@ -361,14 +416,22 @@ foreach clock {clk cfg_clk} {
 source $::env(FLOW_SDC_FILE)
 
 # Timing repair
-# scan_en was held constant until now, so it gets its buffer tree here.
-estimate_parasitics -placement
+# scan_en was held constant until now, so it gets its buffer tree here. The repair works on global routes
+# too: on the placement estimate the balanced branches spread again, and hold repair would buffer that.
+estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -max

@@ -46,7 +46,11 @@ proc clock_figures {corner} {
   if {[info exists ::env(TARGETS_SPEF)]} {
     read_spef -corner $corner $::env(TARGETS_SPEF)
   } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+      source $::env(LAYER_PARASITICS_FILE)
+    } else {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    }
     set_wire_rc -clock -layer [setting CTS_CLOCK_WIRE_LAYER]
     estimate_parasitics -placement
   }
