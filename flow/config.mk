@@ -95,11 +95,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # Routed-block ECO (flow/eco.tcl): the margins of its repair on the extracted wires, in ps
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# The ECO is off until its detailed route works on this block. Its repair and legalization ran in two
-# trials (runs 07 and 08), but the router then took up the whole block again: 954,047 violations at 30 %
-# of its first pass and 33 GB on 8 threads in run 08, where the full detailed route had ended at 10,863
-# after the same pass. With the ECO off, the routed block is the one that detailed routing left.
-export ECO_ENABLE = 0
+# Its route keeps every net that still has its wires. The block is extracted in a session of its own,
+# since extraction rewrites the wires in its database in a form that the router reads back with vias missing
+# (run 08: 954,047 violations at 30 % of the first pass). The router still holds the existing wires of a
+# whole batch of workers, so the stage needs about the full route's memory (over 20 GB on 6 threads).
+export ECO_ENABLE = 1
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl

@@ -18,17 +18,25 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, read for each corner: one read for all corners left the fast corner's
-# hold a few ps off.
-proc read_extracted {name} {
+# hold a few ps off. The database is extracted in an OpenROAD session of its own. Extraction rewrites every
+# wire in its database as one ordered path and drops the router's patches, and the router reads such paths
+# back with vias missing, so each routed net looks open at its pins: in run 08 the ECO route then found
+# 954,047 violations at 30 % of its first pass and took up the whole block.
+proc read_extracted {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set script $::env(OBJECTS_DIR)/$name.tcl
+  set file [open $script w]
+  puts $file [list read_db $odb]
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $file [list write_spef $spef]
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
-define_process_corner -ext_model_index 0 X
-read_extracted 5_4_eco_before
+read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 
 proc eco_report {when} {
   puts "eco $when:"
@@ -119,12 +127,15 @@ foreach inst $changed {
     dict set rerouted [$net getName] $net
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc take_up_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+take_up_wires [dict values $rerouted]
 puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
@@ -134,18 +145,56 @@ append_env_var droute_args OR_SEED -or_seed 1
 append_env_var droute_args OR_K -or_k 1
 append_env_var droute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# The router can stop on a pin without an access point (DRT-1231) on nets that the ECO did not touch.
-# Then every signal wire is taken up and the block is routed again on its global routes.
-if {[catch {detailed_route {*}$droute_args} message]} {
-  puts "eco: detailed route stopped ($message); routing every signal net again on its guides"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# The router keeps every net that still has its wires and routes only the others, on their guides.
+# It can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The wires
+# of the nets named in the log are then taken up too and the route is run again, three times at most.
+# Should the log name no pin, every signal wire is taken up and the block is routed again on its guides.
+proc pin_net {block pin} {
+  set slash [string last / $pin]
+  set owner [string range $pin 0 [expr {$slash - 1}]]
+  set term [string range $pin [expr {$slash + 1}] end]
+  if {$owner eq "PIN"} {
+    set bterm [$block findBTerm $term]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list \\ {}] $owner]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm $term]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+set retries 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$droute_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![string match *DRT-1231* "$message $route_log"] || [incr retries] > 3} {
+    error $message
+  }
+  set stuck {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set net [pin_net $block $pin]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set stuck [$net getName] $net
     }
   }
-  detailed_route {*}$droute_args
+  if {[dict size $stuck] == 0} {
+    puts "eco: detailed route stopped ($message); routing every signal net again on its guides"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set stuck [$net getName] $net
+      }
+    }
+  } else {
+    puts "eco: detailed route stopped ($message); routing [dict size $stuck] more nets again: [dict keys $stuck]"
+  }
+  take_up_wires [dict values $stuck]
 }
 set violations [detailed_route_num_drvs]
 puts "eco: $violations router violations"
@@ -155,9 +204,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-read_extracted 5_4_eco_after
-eco_report "after"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+read_extracted $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after
+eco_report "after"
 if {$violations > 0} {
   error "eco: $violations router violations after the ECO route"
 }
