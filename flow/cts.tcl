@@ -206,11 +206,46 @@ proc branch_pin {clock_pin nesting} {
 set ::leaf_span 40.0
 set ::leaf_group_span 25.0
 
+# A group of remainder flops far from its leaf buffer got a buffer of its own in run 09 and sat at the end of
+# its branch's longest wire, up to 65 ps after the branch's other leaves at global route. A group of at most
+# LEAF_MERGE_SIZE flops now joins the sibling leaf whose nearest flop lies within LEAF_MERGE_REACH, if that
+# leaf then drives at most LEAF_MERGE_LOADS flops.
+set ::leaf_merge_size 12
+set ::leaf_merge_reach 20.0
+set ::leaf_merge_loads 32
+
+# The clock gate above a leaf buffer, or "" for the root
+proc leaf_gate {buffer} {
+  set inst $buffer
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set inst [net_driver [$input getNet]]
+    if {$inst eq ""} {
+      return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc split_long_leaves {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set split 0
   set buffers 0
+  set merged 0
   set leaves {}
   foreach clock_pin [all_registers -edge_triggered -clock_pins] {
     set net [get_nets -quiet -of_objects $clock_pin]
@@ -229,11 +264,13 @@ proc split_long_leaves {} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set parent [[$driver findITerm A] getNet]
     if {$parent eq "NULL"} continue
+    # Only registers are regrouped. A clock gate or a buffer on the same net stays on it, since the net may be
+    # a level above the leaves: in a trial a gate went with a far group, and its branch with it.
     set sinks {}
     foreach iterm [$db_net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
+      if {![regexp {^(SDF|DFF|ASYNC_DFF|DLL)} [[$inst getMaster] getName]]} continue
       lassign [$inst getLocation] x y
       lappend sinks [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
     }
@@ -257,6 +294,17 @@ proc split_long_leaves {} {
     }
     lappend groups $group
 
+    # Sibling leaves: the other leaves below the same clock gate, or below none
+    set gate [leaf_gate $driver]
+    set siblings {}
+    dict for {other_name other_net} $leaves {
+      if {$other_name eq $name} continue
+      set other_driver [net_driver [sta::sta_to_db_net $other_net]]
+      if {$other_driver eq "" || ![string match BUF* [[$other_driver getMaster] getName]]} continue
+      if {[leaf_gate $other_driver] ne $gate} continue
+      lappend siblings [sta::sta_to_db_net $other_net]
+    }
+
     # The leaf buffer keeps the group nearest to it.
     lassign [$driver getLocation] driver_x driver_y
     set driver_at [expr {double([lindex [list $driver_x $driver_y] $axis]) / $dbu}]
@@ -276,6 +324,41 @@ proc split_long_leaves {} {
       if {$index != $kept} {
         set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
         set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+
+        # A small group joins a sibling leaf that reaches within LEAF_MERGE_REACH of it.
+        set nearest ""
+        set nearest_distance 0
+        if {[llength $group] <= $::leaf_merge_size} {
+          foreach sibling $siblings {
+            set loads 0
+            set distance ""
+            foreach iterm [$sibling getITerms] {
+              if {![$iterm isInputSignal]} continue
+              incr loads
+              lassign [[$iterm getInst] getLocation] x y
+              set d [expr {abs(double($x) / $dbu - $cx) + abs(double($y) / $dbu - $cy)}]
+              if {$distance eq "" || $d < $distance} {
+                set distance $d
+              }
+            }
+            if {$distance eq "" || $loads + [llength $group] > $::leaf_merge_loads} continue
+            if {$nearest eq "" || $distance < $nearest_distance} {
+              set nearest $sibling
+              set nearest_distance $distance
+            }
+          }
+        }
+        if {$nearest ne "" && $nearest_distance <= $::leaf_merge_reach} {
+          foreach sink $group {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $nearest
+          }
+          incr merged
+          incr index
+          continue
+        }
+
         set copy [odb::dbInst_create $block [$driver getMaster] "clkleaf_[incr ::leaf_copies]"]
         $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
         $copy setPlacementStatus PLACED
@@ -297,9 +380,94 @@ proc split_long_leaves {} {
     incr split
   }
   global_connect
-  puts "cts: $split long leaves split with $buffers buffers beside their leaf buffers"
+  puts "cts: $split long leaves split, $merged groups joined to sibling leaves, $buffers buffers beside\
+    their leaf buffers"
 }
 set ::leaf_copies 0
+
+# Leaves inside a gated branch
+# Below a clock gate whose registers fill a column of the block, the tree builder's leaf buffers sit at
+# different wire lengths from their parent: in run 09 at global route the leaves of u_dft_v's stage-7 gate
+# spread from 594 to 639 ps. Each leaf that lies more than the tolerance before its gate's target gets
+# buffers in front of its leaf buffer, in rounds on global routes as for the branches.
+set ::leaf_target_lead 20.0
+
+proc balance_leaves {clock} {
+  set leaves {}
+  set pin_of {}
+  set gate_of {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set driver [clock_pin_driver $pin]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    set key [get_full_name $cell]
+    if {![dict exists $gate_of $key]} {
+      dict set gate_of $key [leaf_gate [sta::sta_to_db_inst $cell]]
+      dict set pin_of $key [cell_clock_input $cell]
+    }
+    if {[dict get $gate_of $key] eq ""} continue
+    dict lappend leaves $key $pin
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inserted 0
+  set latest {}
+  set gate_means {}
+  for {set round 1} {$round <= $::balance_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set means {}
+    dict for {key pins} $leaves {
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      }
+      set mean [expr {$sum / [llength $pins]}]
+      dict set means $key $mean
+      set gate [dict get $gate_of $key]
+      if {$round == 1} {
+        dict lappend gate_means $gate $mean
+      }
+    }
+    # Each gate's target is its latest leaf of the first round, at most LEAF_TARGET_LEAD after the mean of its
+    # leaves, and is not chased afterwards. Without the cap one late leaf raised whole gates, and the branch
+    # balancing then had to lift every other branch by up to 235 ps.
+    if {$round == 1} {
+      dict for {gate values} $gate_means {
+        set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set latest $gate [expr {min([tcl::mathfunc::max {*}$values], $average + $::leaf_target_lead)}]
+      }
+    }
+    set late {}
+    set worst 0.0
+    dict for {key mean} $means {
+      set shortfall [expr {[dict get $latest [dict get $gate_of $key]] - $mean}]
+      set worst [expr {max($worst, $shortfall)}]
+      if {$shortfall > $::balance_tolerance} {
+        lappend late $key $shortfall
+      }
+    }
+    puts [format "cts: %s leaf balancing round %d: %d leaves below clock gates, %d early, worst %.1f ps" $clock \
+      $round [dict size $leaves] [expr {[llength $late] / 2}] $worst]
+    if {![llength $late] || $round == $::balance_rounds} break
+    estimate_parasitics -placement
+    global_route -start_incremental
+    foreach {key shortfall} $late {
+      set count [expr {max(1, int(($shortfall - $::balance_first_extra) / $::balance_step + 0.5))}]
+      set pin [dict get $pin_of $key]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      for {set i 0} {$i < $count} {incr i} {
+        incr inserted
+        insert_buffer -buffer_cell $::balance_cell -load_pins $pin -location $location \
+          -buffer_name clkbal_${clock}_ -net_name clkbal_${clock}_net_
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  puts "cts: $clock: $inserted leaf balancing buffers"
+}
 
 proc balance_clock_branches {clock} {
   set block [ord::get_db_block]
@@ -314,7 +482,11 @@ proc balance_clock_branches {clock} {
   puts "cts: [dict size $nesting] clock gates clock other gates"
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set key [get_full_name $pin]
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    # all_registers counts the clock gates too. A gate is no register of the leaf that clocks it: as one, it
+    # made that leaf early and had it delayed, with every gate behind it (run 09's trials, 230 ps over).
+    if {[string match ICG* [$master getName]]} continue
+    if {[$master isBlock]} {
       # An SRAM is its own branch and keeps its lead on the registers.
       dict set pin_of $key $pin
       dict set lead_of $key $::balance_sram_lead
@@ -398,8 +570,43 @@ proc balance_clock_branches {clock} {
   puts "cts: $clock: $inserted balancing buffers"
 }
 
+# Clock gates off the register leaves
+# The tree builder may put a clock gate on a leaf net among registers. Delaying that leaf, or splitting it,
+# then moves the gate's whole branch too: in a trial of this script the capture gate of lane 2 sat behind a
+# leaf buffer that got five balancing buffers, and its 128 registers ended 130 ps after the rest. Each such
+# gate is moved up to the net that drives the leaf buffer.
+proc lift_gates_off_leaves {} {
+  set block [ord::get_db_block]
+  set lifted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set gates {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $iterm
+      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF|DLL)} $master]} {
+        incr registers
+      }
+    }
+    if {!$registers || ![llength $gates]} continue
+    set parent [[$driver findITerm A] getNet]
+    foreach iterm $gates {
+      $iterm disconnect
+      $iterm connect $parent
+      incr lifted
+    }
+  }
+  puts "cts: $lifted clock gates moved off register leaves"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lift_gates_off_leaves
 split_long_leaves
 
 # Branches are balanced on global routes
@@ -409,6 +616,7 @@ split_long_leaves
 # (standard deviation) of the routed ones, against 13 ps on the placement estimate.
 source [file join [file dirname $::env(POST_CTS_TCL)] route.tcl]
 global_route -allow_congestion
+balance_leaves clk
 foreach clock {clk cfg_clk} {
   balance_clock_branches $clock
 }
