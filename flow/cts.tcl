@@ -302,6 +302,13 @@ proc split_long_leaves {} {
       set other_driver [net_driver [sta::sta_to_db_net $other_net]]
       if {$other_driver eq "" || ![string match BUF* [[$other_driver getMaster] getName]]} continue
       if {[leaf_gate $other_driver] ne $gate} continue
+      set pure 1
+      foreach iterm [[sta::sta_to_db_net $other_net] getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(SDF|DFF|ASYNC_DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+          set pure 0
+        }
+      }
+      if {!$pure} continue
       lappend siblings [sta::sta_to_db_net $other_net]
     }
 
@@ -570,44 +577,60 @@ proc balance_clock_branches {clock} {
   puts "cts: $clock: $inserted balancing buffers"
 }
 
-# Clock gates off the register leaves
-# The tree builder may put a clock gate on a leaf net among registers. Delaying that leaf, or splitting it,
-# then moves the gate's whole branch too: in a trial of this script the capture gate of lane 2 sat behind a
-# leaf buffer that got five balancing buffers, and its 128 registers ended 130 ps after the rest. Each such
-# gate is moved up to the net that drives the leaf buffer.
-proc lift_gates_off_leaves {} {
+# Register leaves of their own
+# A leaf net may clock registers and also clock gates or buffers of other branches. Delaying that leaf's
+# buffer for its registers then delays those branches too: in a trial of this script a leaf that clocked
+# one register and the capture and seed gates of lanes 2, 4 and 5 got ten balancing buffers, and 514
+# registers behind those gates ended up to 230 ps late. The registers of such a net get a copy of its
+# buffer, driven from the same net, and the gates and buffers stay where they are.
+proc separate_register_leaves {} {
   set block [ord::get_db_block]
-  set lifted 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set separated 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set gates {}
-    set registers 0
+    set registers {}
+    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gates $iterm
-      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF|DLL)} $master]} {
-        incr registers
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF|ASYNC_DFF|DLL)} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      } else {
+        incr others
       }
     }
-    if {!$registers || ![llength $gates]} continue
-    set parent [[$driver findITerm A] getNet]
-    foreach iterm $gates {
-      $iterm disconnect
-      $iterm connect $parent
-      incr lifted
+    if {![llength $registers] || !$others} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkleaf_[incr ::leaf_copies]"]
+    $copy setLocation [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]
+    $copy setPlacementStatus PLACED
+    set register_net [odb::dbNet_create $block "clkleaf_net_$::leaf_copies"]
+    $register_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $register_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $register_net
+    }
+    incr separated
   }
-  puts "cts: $lifted clock gates moved off register leaves"
+  global_connect
+  puts "cts: $separated leaves that also clock gates or buffers gave their registers a buffer of their own"
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lift_gates_off_leaves
 split_long_leaves
+separate_register_leaves
 
 # Branches are balanced on global routes
 # On the placement estimate the branch means of run 08 ended within 12 ps of each other, and 71 ps apart
