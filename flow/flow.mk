@@ -54,7 +54,7 @@ FLOORPLAN_INPUTS = $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
 PLACE_INPUTS = $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/set_rc.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
 CTS_INPUTS = $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/route.tcl
-ROUTE_INPUTS = $(FLOW_DIR)/route.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/global_route.tcl
 ECO_INPUTS = $(FLOW_DIR)/eco.tcl
 FINISH_INPUTS = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/finish_report.tcl
 

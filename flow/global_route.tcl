@@ -1,0 +1,12 @@
+# Global routing: layer capacity as at the clock tree, and the repair margins of this stage
+
+source [file join [file dirname [info script]] route.tcl]
+
+# Repair margins
+# The extracted wires of run 09 read worse than the global-route estimate in two ways that the fitted
+# parasitics do not cover. Slew: 31 pins ended between 320 and 362 ps at SS, mostly inputs on 65 to 95 um
+# nets of placement's BUFx2 buffers, which the repair had left under 288 ps (10 % margin). Hold: the worst
+# endpoint went from +8.9 ps to -1.8 ps at FF. So this stage repairs slew to 25 % below the limit and hold to
+# 14 ps above zero.
+set ::env(SLEW_MARGIN) 25
+set ::env(HOLD_SLACK_MARGIN) 14
