@@ -124,3 +124,12 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 75,521 final, 10,874 final area
+   * - 09 clean-checkout make signoff, tree on global routes, fitted parasitics
+     - 0184748
+     - sign-off (FAIL)
+     - +24.4
+     - 0
+     - -1.8
+     - 0
+     - 0 (router), 0 (DRC)
+     - 75,249 final, 10,865 final area
