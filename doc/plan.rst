@@ -121,23 +121,33 @@ lane stages are gated by their valid bits, the accumulators, seed and write-back
 and the capture registers and the selector datapath by the selector's schedule. Every gate takes
 ``scan_en`` as its test enable.
 
-The ``clk`` tree is the tree builder's, on LVT buffers and sized against M5 wires, with three steps of
-our own after it (flow/cts.tcl):
+The ``clk`` tree is the tree builder's, on LVT buffers and sized against M5 wires, with steps of our own
+after it (flow/cts.tcl). The balancing steps measure arrivals on global routes of the tree, since the
+placement estimate takes every clock wire for M5 and missed the routed branch means by 13 ps (one standard
+deviation) in run 08, against 7.5 ps on global routes.
 
 - The SRAM clock pins are taken off before the tree and hung on the nearest net that clocks clock gates,
   about one gate and one branch ahead of their lane registers, which eases hold at the SRAM inputs.
-- Leaves whose registers span more than 40 um are split into groups of at most 25 um, each on its own
-  buffer. The builder leaves the remainder of a sliced register column on one leaf along the column,
-  which gave 165 ps of clock slew at TT where sign-off allows 60 (run 07).
-- Branches are balanced. The builder balances each gated branch within 5 to 20 ps but hangs the 74 gates
-  on one coarse tree, so the branches' mean arrivals spread over about 150 ps at SS, and scan links and
-  datapaths between branches paid for it in hold buffers. Every branch (the registers behind one gate, or
-  on one ungated leaf) is delayed by buffers in front of its gate or leaf buffer up to the latest branch,
-  and each SRAM is kept 100 ps ahead of that target so that its read data meets hold at the capture
-  registers.
+- Leaves whose registers span more than 40 um are split into groups of at most 25 um. The builder leaves
+  the remainder of a sliced register column on one leaf along the column, which gave 165 ps of clock slew
+  at TT where sign-off allows 60 (run 07). A group of up to 12 flops joins a sibling leaf within 20 um, and
+  any other group gets a copy of its leaf buffer at the same level of the tree.
+- Registers that share a net with clock gates or buffers of other branches get a copy of that net's buffer,
+  so that delaying them never delays another branch.
+- Leaves below each clock gate are balanced to the gate's latest leaf, at most 20 ps after the mean of its
+  leaves. Gates that clock a column of the block put their leaves at quite different wire lengths from the
+  gate (594 to 639 ps under one DFT stage gate at global route in run 09).
+- Branches are balanced. The builder hangs the 74 gates on one coarse tree, so the branches' mean arrivals
+  spread over about 150 ps at SS, and scan links and datapaths between branches paid for it in hold buffers.
+  Every branch (the registers behind one gate, or on one ungated leaf) is delayed by buffers in front of its
+  gate or leaf buffer up to the latest branch, and each SRAM is kept 100 ps ahead of that target so that its
+  read data meets hold at the capture registers.
 
-Scan uses 16 chains balanced within one flop and stitched by location after placement. A lockup latch
-sits where a chain passes from one clock to the other, and no chain ends on a synchronizer's first stage.
+Scan uses 16 chains balanced within one flop, stitched after global placement as pieces of one short loop
+through all compute flops. A change of clock branch along the loop costs as much as 30 um of wire, so the
+links between branches are few and short (233 changes, longest link 18.1 um on run 10's placement). The
+cfg_clk flops close the last chain behind one lockup latch, and no chain ends on a synchronizer's first
+stage.
 
 Floorplan
 ---------
