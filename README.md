@@ -16,36 +16,36 @@ selector and control in the south.
 
 ## Status
 
-The block is **not signed off**. Run 08, a `make signoff` from a clean checkout (commit 875a602), reached
-its verdict on the routed GDS: **SIGNOFF FAIL**, with 24 checks passed and slack, clocks and electrical
-failed. Routing, DRC, LVS, IR drop, power, equivalence, crossings, gate-level simulation, coverage and
-mutants pass, and clock slew now passes. Setup misses by 2.4 ps on one endpoint and hold by 17.6 ps at FF
-on 12 scan links, port skew is 65.6 ps against 50, and 18 pins exceed the slew limit, worst 409 ps. Of the
-own checks, scan shift, slices, the four-state reset and the outline, utilization, SLVT and chain targets
-pass; clock skew (164 ps at SS) is over the project's own 100 ps.
+The block is **not signed off**. Run 09, a `make signoff` from a clean checkout (commit 0184748) beside the
+locked limits, reached its verdict on the routed GDS: **SIGNOFF FAIL**, with 25 checks passed (the lock
+among them). Setup passes with 24.4 ps to spare and port skew now passes (29.2 ps against 50). Hold misses
+by 1.8 ps at FF on one scan link, and 31 pins exceed the slew limit, worst 362 ps. The two pending rows of
+run 08 for setup and port skew fail only because their checks now pass. Of the own checks, scan shift,
+slices, the four-state reset and the outline, utilization, SLVT and chain targets pass; clock skew is 104 ps
+at SS against the project's own 100 ps.
 
 Every failing item stands in signoff/pending with its figure and cause, and the Open items below say what
 comes next.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS -2.4 ps (1 endpoint), hold -17.6 ps at FF (12 endpoints), sign-off | 08 |
-| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 08 |
-| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 08 |
-| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 08 |
+| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +24.4 ps, hold -1.8 ps at FF (1 endpoint), sign-off | 09 |
+| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 09 |
+| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 09 |
+| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 09 |
 | Beam lanes | 6 to 8, set from the cell count | 6 | 01 |
-| Placed cells | about 54,000 | 67,142 placed (10,070 um2), 75,521 final (10,874 um2), 11,320 flops | 08 |
-| Utilization | 54 % | 54.6 % final (check-targets), 53.0 % at global placement | 08 |
-| Outline | 2:1, long edge west | die 135.54 x 271.08 um, core 133.38 x 266.76 um | 08 |
-| SLVT share | at most 25 % of cells | 18.0 % of final cells | 08 |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 08 |
-| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.74 % (5.21 mV), fed at the bump points | 08 |
-| Power | | 63.9 mW on the workload (SRAMs 41.0 mW, clock 5.8 mW) | 08 |
-| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | slew 57.7 ps at TT (limit 60), port skew 65.6 ps (limit 50), skew 164 ps SS / 107 ps FF, insertion 505 ps mean at SS | 08 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 08 |
-| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 08 |
-| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 08 |
-| Sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical | 08 |
+| Placed cells | about 54,000 | 67,263 placed (10,086 um2), 75,249 final (10,865 um2), 11,320 flops | 09 |
+| Utilization | 54 % | 54.6 % final (check-targets) | 09 |
+| Outline | 2:1, long edge west, die at most 36,750 um2 | die 135.54 x 271.08 um (36,742 um2), core 133.38 x 266.76 um | 09 |
+| SLVT share | at most 25 % of cells | 18.1 % of final cells | 09 |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 09 |
+| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.74 % (5.21 mV), fed at the bump points | 09 |
+| Power | | 64.0 mW on the workload (SRAMs 41.0 mW, clock 5.6 mW) | 09 |
+| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | clock slew 43.3 ps (limit 60), port skew 29.2 ps (limit 50), skew 104 ps SS / 76 ps FF, insertion 515 ps mean at SS | 09 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 09 |
+| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 09 |
+| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 09 |
+| Sign-off | SIGNOFF PASS | FAIL: slack (hold), clocks (pending row), electrical (slew, pending) | 09 |
 
 ## RTL freeze
 
@@ -75,16 +75,16 @@ refused each time).
 
 ## Open items
 
-- The routed-block ECO (flow/eco.tcl) repairs and legalizes, but its detailed route takes up the whole
-  block again (954,047 violations at 30 % of the first pass, 33 GB, run 08a), so it is off
-  (ECO_ENABLE = 0). Setup and hold misses of a few ps after extraction and the last slew misses then stay;
-  the next step is an ECO route limited to the changed nets, or more margin before routing.
-- Port skew: branch balancing moves every branch up to the latest, so 44 port registers sit up to 66 ps
-  after the mean arrival. Balancing toward the mean, or holding the port registers' branches at it, is the
-  next step.
-- Clock skew over all flops (164 ps at SS in run 08) is over the project's own limit of 100 ps: the routed
-  wires spread the balanced branches again (77 ps on the estimate at the tree).
-- Six lanes place at about 67,000 cells and end at about 75,500, against the 54,000 of the requirements.
+- Hold at FF missed by 1.8 ps on one scan link in run 09, and 31 pins exceeded the slew limit (worst
+  362 ps), mostly on long nets of placement's BUFx2 buffers. Run 10 repairs slew at global route to 25 %
+  under the limit and stitches the chains as one short loop (longest link 18.1 um).
+- Clock skew over all flops was 104 ps at SS in run 09 against the project's own 100 ps. The leaves below
+  the column-wide gates spread inside their branches, which run 10 balances.
+- The routed-block ECO (flow/eco.tcl) is off. Extraction now runs in a session of its own, which cured the
+  whole-block reroute of run 08, and the router then kept every existing wire (0 violations at 20 % of its
+  first pass), but it held 26.4 GB at 20 % and grew by about 7 GB a tenth, so it cannot run on this
+  machine as it stands.
+- Six lanes place at about 67,000 cells and end at about 75,000, against the 54,000 of the requirements.
   Six is the fewest lanes allowed.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
   reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
