@@ -1,0 +1,43 @@
+Run 10: leaves balanced inside gated branches, scan chains along one short loop
+=================================================================================
+
+A clean-checkout ``make signoff`` in a clone beside the project, so that ``signoff`` found the locked
+limits. It started at commit e7bf28d, and was brought forward by ``git pull`` twice between stages, each
+time to a commit that changed only the stages still to come: a9c975b before the tree was built again
+(the first tree of e7bf28d had been stopped, see below), and 003f8fa before global routing was run again.
+Synthesis, floorplan and placement are e7bf28d's, the tree is a9c975b's, and global routing onward is
+003f8fa's. Thread counts are the Makefile's (4 for the stages, 8 for detailed routing).
+
+Diagnosis
+---------
+
+Run 09's routed clock arrivals still spread over 109 ps at SS. At global route the spread sat inside the
+branches of the gates that clock whole columns (u_dft_v's stage-7 leaves from 594 to 639 ps) and on small
+remainder groups at the far ends of those columns (up to 675 ps). Trials of the tree step on run 09's
+placement then showed two faults of our own in flow/cts.tcl:
+
+* Leaf splitting regrouped every sink of a long net, clock gates and buffers included. Lane 2's capture
+  gate went with a far group onto a copied buffer that also clocked a register, the balancing of that
+  register delayed the gate, and the 128 capture registers ended about 200 ps late.
+* A net of the tree may clock registers and also clock gates or the buffers of other branches. Balancing
+  those registers delayed the net's buffer, and with it every branch behind it: one leaf with one register
+  and the capture and seed gates of lanes 2, 4 and 5 took ten balancing buffers, and 514 registers ended
+  up to 230 ps late (branch means 538 to 827 ps against a target of 598).
+
+Run 09's scan chains were ordered by clock branch inside x strips, and their links reached 178 um. The
+hold miss and one of the slew misses sat on such links.
+
+Fix
+---
+
+* Only registers are regrouped when a leaf is split, and groups of up to 12 flops join a sibling leaf that
+  clocks registers alone, within 20 um.
+* The registers of a mixed net get a copy of its buffer, driven from the same net.
+* Leaves below each gate are balanced on global routes to the gate's latest leaf, at most 20 ps after the
+  mean of its leaves, before the branches are balanced.
+* Every chain is a piece of one loop through all compute flops, walked around a spanning tree of 4 um
+  cells and shortened by 2-opt, with a change of clock branch costed as 30 um of wire (flow/scan.tcl).
+* Global route repairs slew to 25 % under the limit (flow/global_route.tcl). Hold at global route was first
+  raised to a 14 ps margin; the incremental global route after that repair (2,018 endpoints) was still maze
+  routing around pin-side hot spots on the west edge after 21 minutes, and was stopped, and the stage was
+  run again with the 10 ps of run 09.
