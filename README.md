@@ -10,9 +10,9 @@ flat on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
 
 <img src="runs/layout.png" width="240" alt="Routed Pinega-BSU: DFT green, lanes yellow, ingress and egress cyan, selector red, control magenta">
 
-The picture is the routed block of run 08: the six SRAMs in two rows at the north-east, with a gap
-of 45 M4 pitches between the rows, the bit-sliced DFT and lane columns along the west edge, and the
-selector and control in the south.
+The picture is the routed block of run 09: the six SRAMs in two rows at the north-east, with a gap
+of 45 M4 pitches between the rows, ingress and egress along the west pins, the bit-sliced DFT and lane
+columns beside them, and the selector and control in the south.
 
 ## Status
 
