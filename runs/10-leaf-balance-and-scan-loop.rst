@@ -2,11 +2,12 @@ Run 10: leaves balanced inside gated branches, scan chains along one short loop
 =================================================================================
 
 A clean-checkout ``make signoff`` in a clone beside the project, so that ``signoff`` found the locked
-limits. It started at commit e7bf28d, and was brought forward by ``git pull`` twice between stages, each
-time to a commit that changed only the stages still to come: a9c975b before the tree was built again
-(the first tree of e7bf28d had been stopped, see below), and 003f8fa before global routing was run again.
-Synthesis, floorplan and placement are e7bf28d's, the tree is a9c975b's, and global routing onward is
-003f8fa's. Thread counts are the Makefile's (4 for the stages, 8 for detailed routing).
+limits. It started at commit e7bf28d, and was brought forward by ``git pull`` between stages, each time to
+a commit that changed only the stages still to come: a9c975b before the tree was built again (the first
+tree of e7bf28d had been stopped, see below), cf42622 and 003f8fa before global routing, and aa55d05
+before global routing was run the third time. Synthesis, floorplan and placement are e7bf28d's, the tree
+is a9c975b's, and global routing onward is aa55d05's. Thread counts are the Makefile's (4 for the stages,
+8 for detailed routing).
 
 Diagnosis
 ---------
@@ -41,3 +42,59 @@ Fix
   raised to a 14 ps margin; the incremental global route after that repair (2,018 endpoints) was still maze
   routing around pin-side hot spots on the west edge after 21 minutes, and was stopped, and the stage was
   run again with the 10 ps of run 09.
+
+Results so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 09
+     - Run 10
+   * - Longest scan link (um), links over 20 um, branch changes
+     - 207.5, 224, 270
+     - 18.1, 0, 233
+   * - Tree: split leaves, register leaves copied
+     - 41 (51 buffers)
+     - 30 (13 buffers, 21 groups joined), 540
+   * - Leaf and branch balancing buffers
+     - 0 and 366
+     - 189 and 371
+   * - Flop arrivals on global routes after balancing, SS (ps)
+     - 566 to 675 (109)
+     - 578 to 626 (48) in the trial on run 09's placement
+   * - Instances named hold* after the tree
+     - 5,318
+     - 5,746
+
+Global routing then ran three times:
+
+* With a hold margin of 14 ps, the incremental global route after the hold repair was still maze routing
+  after 21 minutes, and was stopped.
+* With 10 ps, it ended in 232 s, and the judgement stopped the run before detailed routing:
+
+  ::
+
+      global route: worst setup slack -260.8, worst hold slack 7.3
+      global route: timing too far from met for detailed routing
+
+  The worst path starts at u_ingress.r1_sample_h[194], whose QN net (a scan link of 0.3 um and a buffer
+  41 um away) was routed over x = 1.7 to 73.5 um and y = 183.5 to 271.1 um: 53.8 fF, 707 ps of slew and
+  262 ps at the flop. The first global route had cleared a one-track overflow in a few gcells at x = 5 um,
+  y = 192 to 200 um (the ingress column beside the west pins) by such detours. The tree's step after
+  placement read -209 ps on global routes for the same reason.
+* At aa55d05, M4 and M6 are derated by 0.1 instead of 0.2 at global route. The first global route then
+  needed 4 extra iterations against 13, and ended at 792,834 um against 807,236 um. The repair found 4
+  setup and 354 hold endpoints, and the judgement let detailed routing start at 07:21:
+
+  ::
+
+      global route: worst setup slack 8.6, worst hold slack 9.7
+
+Not run
+-------
+
+Detailed routing was still running when this record landed, so run 10 has no routed figures, no sign-off
+verdict and no own-check results yet. Its stages up to global routing are saved under its build folder, and
+``make signoff`` in its clone resumes at detailed routing.

@@ -24,6 +24,11 @@ run 08 for setup and port skew fail only because their checks now pass. Of the o
 slices, the four-state reset and the outline, utilization, SLVT and chain targets pass; clock skew is 104 ps
 at SS against the project's own 100 ps.
 
+The checkout builds more than run 09 did: scan chains stitched as one short loop, leaves balanced inside
+the gated branches, slew repaired at global route to 25 % under the limit, and M4 and M6 derated less at
+global route. Run 10, which takes all of it, passed global routing with setup +8.6 ps and hold +9.7 ps on
+the estimate and was in detailed routing when this landed, so it has no sign-off verdict yet.
+
 Every failing item stands in signoff/pending with its figure and cause, and the Open items below say what
 comes next.
 
@@ -75,15 +80,18 @@ refused each time).
 
 ## Open items
 
+- Run 10 is to be routed and signed off. Its clock tree spread over 48 ps at SS on global routes in a
+  trial on run 09's placement, against 109 ps in run 09, and its longest scan link is 18.1 um, against
+  207.5 um in run 09.
 - Hold at FF missed by 1.8 ps on one scan link in run 09, and 31 pins exceeded the slew limit (worst
-  362 ps), mostly on long nets of placement's BUFx2 buffers. Run 10 repairs slew at global route to 25 %
-  under the limit and stitches the chains as one short loop (longest link 18.1 um).
-- Clock skew over all flops was 104 ps at SS in run 09 against the project's own 100 ps. The leaves below
-  the column-wide gates spread inside their branches, which run 10 balances.
+  362 ps), mostly on long nets of placement's BUFx2 buffers.
+- Clock skew over all flops was 104 ps at SS in run 09 against the project's own 100 ps.
 - The routed-block ECO (flow/eco.tcl) is off. Extraction now runs in a session of its own, which cured the
   whole-block reroute of run 08, and the router then kept every existing wire (0 violations at 20 % of its
   first pass), but it held 26.4 GB at 20 % and grew by about 7 GB a tenth, so it cannot run on this
-  machine as it stands.
+  machine as it stands. Three attempts (runs 07, 08 and 09's block) have not made it usable.
+- A hold margin of 14 ps at global route left the incremental global route maze routing around pin-side hot
+  spots at the west edge for over 21 minutes (run 10), so the margin stays at 10 ps.
 - Six lanes place at about 67,000 cells and end at about 75,000, against the 54,000 of the requirements.
   Six is the fewest lanes allowed.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
