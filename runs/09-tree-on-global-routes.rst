@@ -94,8 +94,9 @@ Arrivals are the probe's, with the clock port's driving cell; sign-off's figures
     fail pending/port_skew/func/SS/clk: nothing fails under the pending row pinega_bsu:clocks:port_skew/func/SS/clk
     fail slew/func/SS: 31 pins over; worst _085017_/A 0.3619 ns (at most 0.32)
 
-The lock item was judged, and passed. Of the own checks, scan shift and slices passed, and check-targets
-failed on clock skew (104 ps at SS, limit 100).
+The lock item was judged, and passed. Of the own checks, scan shift, slices, the four-state reset and the
+bad-input run passed and the hand-off views were made; check-targets failed on clock skew (104 ps at SS
+and 76 ps at FF, limit 100), and make signoff ended with exit status 2.
 
 What stayed open
 ----------------

@@ -66,7 +66,7 @@ a review or a failing test.
 ## Own checks
 
 `signoff` is the sign-off and measures what it measures; these short scripts cover only what it does not.
-Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 and 08: all five
+Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07, 08 and 09: all five
 refused each time).
 
 | Check | What it holds | Make target |
