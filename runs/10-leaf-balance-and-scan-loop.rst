@@ -95,7 +95,7 @@ Global routing then ran three times:
 Not run
 -------
 
-Detailed routing was still running when this record landed (its first pass ended with 16,456 violations
-and its second with 2,091, after 15 and 20 minutes on 8 threads), so run 10 has no routed figures, no
-sign-off verdict and no own-check results yet. Its stages up to global routing are saved under its build folder, and
-``make signoff`` in its clone resumes at detailed routing.
+Detailed routing ended with 0 violations after 54 minutes on 8 threads (30 GB at its peak; 16,456
+violations after its first pass and 2,091 after its second). Finishing was running when this record
+landed, so run 10 has no sign-off verdict and no own-check results yet. Its stages are saved under its
+build folder, and ``make signoff`` in its clone resumes where it stopped.

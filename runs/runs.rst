@@ -133,12 +133,12 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 75,249 final, 10,865 final area
-   * - 10 clean-checkout make signoff, leaves balanced, scan loop (in detailed routing at landing)
+   * - 10 clean-checkout make signoff, leaves balanced, scan loop (finishing at landing)
      - e7bf28d, a9c975b, 003f8fa, aa55d05
      - detailed route
      - +8.6 (global route)
      -
      - +9.7 (global route)
      - 0
-     -
+     - 0 (router)
      -

@@ -27,7 +27,8 @@ at SS against the project's own 100 ps.
 The checkout builds more than run 09 did: scan chains stitched as one short loop, leaves balanced inside
 the gated branches, slew repaired at global route to 25 % under the limit, and M4 and M6 derated less at
 global route. Run 10, which takes all of it, passed global routing with setup +8.6 ps and hold +9.7 ps on
-the estimate and was in detailed routing when this landed, so it has no sign-off verdict yet.
+the estimate, routed with 0 router violations, and was finishing when this landed, so it has no sign-off
+verdict yet.
 
 Every failing item stands in signoff/pending with its figure and cause, and the Open items below say what
 comes next.
