@@ -81,9 +81,9 @@ refused each time).
 
 ## Open items
 
-- Run 10 is to be routed and signed off. Its clock tree spread over 48 ps at SS on global routes in a
-  trial on run 09's placement, against 109 ps in run 09, and its longest scan link is 18.1 um, against
-  207.5 um in run 09.
+- Run 10 is to be finished and signed off (it routed with 0 violations). Its clock tree spread over 48 ps
+  at SS on global routes in a trial on run 09's placement, against 109 ps in run 09, and its longest scan
+  link is 18.1 um, against 207.5 um in run 09.
 - Hold at FF missed by 1.8 ps on one scan link in run 09, and 31 pins exceeded the slew limit (worst
   362 ps), mostly on long nets of placement's BUFx2 buffers.
 - Clock skew over all flops was 104 ps at SS in run 09 against the project's own 100 ps.
