@@ -96,6 +96,10 @@ Not run
 -------
 
 Detailed routing ended with 0 violations after 54 minutes on 8 threads (30 GB at its peak; 16,456
-violations after its first pass and 2,091 after its second). Finishing was running when this record
-landed, so run 10 has no sign-off verdict and no own-check results yet. Its stages are saved under its
+violations after its first pass and 2,091 after its second). The flow's final report on the extracted
+block (both corners in one session; in runs 08 and 09 it came within 1.2 ps of sign-off's hold) then read
+setup +15.4 ps and hold -25.1 ps, the worst hold path from scan_in[5] through its port buffer to the first
+flop of chain 5 (u_dft_h.stage3_sum_re[83]/SI), which is new against run 09 and was not looked into. The
+sign-off run was starting when this record landed, so run 10 has no sign-off verdict and no own-check
+results yet. Its stages are saved under its
 build folder, and ``make signoff`` in its clone resumes where it stopped.

@@ -27,8 +27,9 @@ at SS against the project's own 100 ps.
 The checkout builds more than run 09 did: scan chains stitched as one short loop, leaves balanced inside
 the gated branches, slew repaired at global route to 25 % under the limit, and M4 and M6 derated less at
 global route. Run 10, which takes all of it, passed global routing with setup +8.6 ps and hold +9.7 ps on
-the estimate, routed with 0 router violations, and was finishing when this landed, so it has no sign-off
-verdict yet.
+the estimate and routed with 0 router violations. The flow's final report read setup +15.4 ps and hold
+-25.1 ps (scan_in[5] to the first flop of its chain), and its sign-off was starting when this landed, so
+it has no sign-off verdict yet.
 
 Every failing item stands in signoff/pending with its figure and cause, and the Open items below say what
 comes next.
@@ -81,7 +82,8 @@ refused each time).
 
 ## Open items
 
-- Run 10 is to be finished and signed off (it routed with 0 violations). Its clock tree spread over 48 ps
+- Run 10 is to be signed off (it routed with 0 violations), and the hold miss of -25.1 ps that the flow's
+  final report shows on the scan_in[5] port link is to be looked into. Its clock tree spread over 48 ps
   at SS on global routes in a trial on run 09's placement, against 109 ps in run 09, and its longest scan
   link is 18.1 um, against 207.5 um in run 09.
 - Hold at FF missed by 1.8 ps on one scan link in run 09, and 31 pins exceeded the slew limit (worst
