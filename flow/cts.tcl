@@ -643,10 +643,54 @@ proc separate_register_leaves {} {
   puts "cts: $separated leaves that also clock gates or buffers gave their registers a buffer of their own"
 }
 
+# Register leaves
+# The tree builder places a leaf buffer on its H-tree point, which can fall on an SRAM and be legalized
+# far from its flops: in run 11 a leaf of lane 3 had its buffer 63 um from its 15 flops, in the channel
+# between the SRAMs, and 12 of them saw 67.9 ps of clock slew at TT. Every buffer that clocks registers
+# alone moves to their centroid when it stands more than 10 um from it.
+set ::leaf_buffer_reach 10.0
+proc place_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  set farthest 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF|ASYNC_DFF|DLL)} [[$inst getMaster] getName]]} {
+        set registers 0
+        break
+      }
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$registers || [llength $xs] == 0} continue
+    set cx [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set cy [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    lassign [$driver getLocation] x y
+    set distance [expr {double(abs($x - $cx) + abs($y - $cy)) / $dbu}]
+    if {$distance <= $::leaf_buffer_reach} continue
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
+    set farthest [expr {max($farthest, $distance)}]
+    incr moved
+  }
+  puts [format "cts: %d register leaf buffers moved to their flops, the farthest by %.1f um" $moved $farthest]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_long_leaves
 separate_register_leaves
+place_leaf_buffers
 
 # Branches are balanced on global routes
 # On the placement estimate the branch means of run 08 ended within 12 ps of each other, and 71 ps apart
