@@ -115,3 +115,10 @@ export ECO_ROUTE = all
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_report.tcl
+
+# Threshold-voltage swap (flow/eco_swap.tcl): margins in ps, timed one corner and mode per session
+# Setup is mended to 5 ps above sign-off's limit; no swap may take a cell's hold slack below 3 ps in any
+# corner or mode. Rounds stop earlier once setup is met or no cell is left to try.
+export SWAP_SETUP_MARGIN = 5
+export SWAP_HOLD_MARGIN = 3
+export SWAP_ROUNDS = 4

@@ -56,6 +56,7 @@ PLACE_INPUTS = $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/set_rc.tcl $(wildcard $(FLOW_DIR
 CTS_INPUTS = $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/route.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/global_route.tcl
 ECO_INPUTS = $(FLOW_DIR)/eco.tcl
+SWAP_INPUTS = $(FLOW_DIR)/eco_swap.tcl
 FINISH_INPUTS = $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/finish_report.tcl
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),,,Floorplan.*))
@@ -64,7 +65,8 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/2_floorplan.od
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(FLOW_STAMPS)/place.sha,Routing.*))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW_STAMPS)/cts.sha,Routed-block ECO.*))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb,$(FLOW_STAMPS)/route.sha,Finishing.*))
-$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/eco.sha,end of settings))
+$(eval $(call content_stamp,swap,$(SWAP_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_STAMPS)/eco.sha,end of settings))
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_STAMPS)/swap.sha,end of settings))
 
 # Synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -186,17 +188,23 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Routed-block ECO (flow/eco.tcl), a stage of its own: it repairs what the extracted wires of the routed
-# block still miss and routes the change again. Its result is the routed database that finishing reads.
-# ECO_ENABLE in config.mk turns it on; off, the routed block goes to finishing as detailed routing left it.
+# block still miss and routes the change again. ECO_ENABLE in config.mk turns it on; off, the routed block
+# goes on as detailed routing left it.
 ECO_ENABLE := $(shell sed -n 's/^export ECO_ENABLE = //p' $(FLOW_DIR)/config.mk)
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sha
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.sha
 ifeq ($(ECO_ENABLE),1)
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 else
 	@echo "eco: off (ECO_ENABLE in flow/config.mk); the routed block is the detailed route's"
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
 endif
+
+# Threshold-voltage swap (flow/eco_swap.tcl): the last setup misses, mended by swapping cells for their
+# faster twins of the same layout, so that no wire moves. Its result is the routed database that
+# finishing reads.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/swap.sha
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+	cp $(FLOW_RESULTS)/5_5_swap.odb $@
 
 define GRT_JUDGEMENT
 import json, sys
