@@ -2,14 +2,12 @@
 # Reads the routed block after the routed-block ECO (5_4_eco.odb) and mends the last setup misses by giving
 # cells on the failing paths the faster threshold voltage of the same cell (RVT to LVT, LVT to SLVT). Each
 # twin is checked in the database to have the same size, the same pin shapes and the same obstructions
-# below the threshold-voltage layers, so no wire moves and the block is not routed again. Writes
+# apart from the threshold-voltage layers, so no wire moves and the block is not routed again. Writes
 # 5_5_swap.odb, which becomes 5_route.odb.
 #
-# Timing is read one corner and one mode per OpenROAD session, as sign-off reads it: with several corners in
-# one session, the port budgets that count from a register's clock pin take that pin's slow-corner arrival
-# at the fast corner too. In run 12 the routed-block ECO, in such a session, put a 109 ps hold cell on the
-# in_valid input, whose hold sign-off reads at +63.5 ps at FF, and sign-off then missed setup on that input
-# by 25.1 ps. Each round:
+# Timing is read one corner and one mode per OpenROAD session, as sign-off reads it. In run 12 the routed-
+# block ECO's hold repair left a 109 ps hold cell on the in_valid input, whose hold sign-off reads at
+# +63.5 ps at FF on the final wires, and sign-off then missed setup on that input by 25.1 ps. Each round:
 #   1. the slow corner in mode func lists the setup endpoints below SWAP_SETUP_MARGIN and the cells on
 #      their worst paths (clock tree cells are never swapped);
 #   2. each cell with a faster twin is swapped for a trial, and the slow, typical and fast corners in modes
