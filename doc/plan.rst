@@ -199,6 +199,13 @@ After detailed routing the routed-block ECO extracts the block, repairs what the
 (hold 10 ps and setup 5 ps above zero, design rules with 10 % margin), and routes the whole block again on
 its guides. In run 11 it took hold from -4.4 ps to +8.7 ps with 216 new or resized cells.
 
+The whole-block route moves every path by a few ps, and in run 12 it left setup at -25.1 ps at sign-off
+on the in_valid input, where the ECO's hold repair had put a 109 ps hold cell. A last stage (flow/eco_swap.tcl)
+then swaps cells on the failing setup paths for their faster threshold-voltage twins, whose layouts differ
+only in the threshold-voltage layers, so that no wire moves. It times one corner and one mode per session,
+as sign-off does, and refuses a swap that takes a cell's hold slack below 3 ps in any corner or mode. In
+run 12 it swapped 17 cells and took setup from -25.1 to +16.3 ps at SS in its own timing.
+
 Power grid
 ----------
 
