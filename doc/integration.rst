@@ -63,21 +63,21 @@ limits). No arc of the views passes through an SRAM, but the SRAM clock pins loa
 their typical capacitance. On run 10's database that moved only the minimum insertion delay of ``clk``,
 so that figure is an estimate in the SS and FF views.
 
-.. list-table:: Clock pins in the timing views of run 11 (rising edge, from the pin, without derate)
+.. list-table:: Clock pins in the timing views of run 12 (rising edge, from the pin, without derate)
    :header-rows: 1
 
    * - Corner
      - ``clk`` capacitance (fF), insertion min to max (ps)
      - ``cfg_clk`` capacitance (fF), insertion min to max (ps)
    * - SS
-     - 10.5, 386 (estimate) to 517
+     - 10.3, 381 (estimate) to 527
      - 3.7, 64 to 75
    * - TT
-     - 10.7, 293 to 388
-     - 3.7, 48 to 56
+     - 10.5, 289 to 394
+     - 3.8, 48 to 56
    * - FF
-     - 11.0, 238 (estimate) to 323
-     - 3.8, 38 to 46
+     - 10.8, 235 (estimate) to 324
+     - 3.9, 38 to 46
 
 The text views that integration reads directly are committed in ``views/``: the abstract, the three
 Liberty files, both SDC files, the pin order and the scan definition. Each starts with a comment line,
@@ -385,7 +385,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, balanced within one flop (707 or 708
-flops each in run 11). Every flop is a scan flop except the six reset synchronizer flops. The chains are
+flops each in run 12). Every flop is a scan flop except the six reset synchronizer flops. The chains are
 stitched after global placement. The flow lays one loop through all ``clk`` flops, in which every link
 joins two neighbours, opens it next to the ``cfg_clk`` flops and cuts it into the chains in order. The
 ``cfg_clk`` flops close chain 15, behind the block's one lockup latch. To shift, the tester holds
@@ -438,13 +438,13 @@ the chip's DRC and LVS see only its abstract.
 What was run
 ------------
 
-The committed views were made by ``make handoff`` from the final database of run 11, in the clone of the
+The committed views were made by ``make handoff`` from the final database of run 12, in the clone of the
 release run, and its view check passed. The Liberty files and the abstract were read back into OpenROAD
 on run 10's database. The GDS holds the six SRAMs as empty cells. Not run: timing of a chip against these
 views, a chip router's access to the pins inside the abstract's blockage, and DRC or LVS of the GDS
 outside sign-off.
 
-``make check-targets`` holds the final database to the targets that sign-off does not measure. On run 11:
+``make check-targets`` holds the final database to the targets that sign-off does not measure. On run 12:
 
 .. list-table::
    :header-rows: 1
@@ -457,22 +457,22 @@ outside sign-off.
      - die 135.54 x 271.08 um
    * - utilization 54 %, band 51 to 57 %
      - pass
-     - 55.5 %
+     - 55.6 %
    * - SLVT at most 25 % of cells
      - pass
-     - 17.5 % (13,646 of 77,989 cells)
+     - 17.4 % (13,648 of 78,321 cells)
    * - 16 chains balanced within one flop
      - pass
      - 707 to 708 flops, 11,314 scan flops
    * - signals on M1 to M7
      - pass
-     - no shape above M7 on 78,838 routed nets
+     - no shape above M7 on 79,170 routed nets
    * - ``clk`` skew at most 100 ps (SS, FF)
      - pass
-     - 60 ps and 49 ps over 11,263 flops
+     - 83 ps and 60 ps over 11,263 flops
    * - ``cfg_clk`` skew at most 400 ps (SS, FF)
      - pass
-     - 6 ps and 6 ps over 57 flops
+     - 7 ps and 6 ps over 57 flops
 
 The specification sets no skew limit. The check holds each clock to 10 % of its period over its flops,
 since the hold repair pays for skew in buffers. The SRAMs are clocked ahead of their lane registers on
@@ -481,7 +481,13 @@ purpose and are not counted.
 Known misses
 ------------
 
-The block is not signed off. Run 11's sign-off failed one item: the clock-pin slew at TT reached 67.9 ps
-against 60 ps on 12 flops of lane 3's ``sum_rhh`` and ``sum_rvv`` registers, whose leaf buffer stands
-63 um from them. Setup (+8.8 ps), hold (+8.7 ps), slew, capacitance, port skew, IR drop, DRC and LVS
-passed. The figures that rest on the SRAM's typical model are estimates, as said under Kit limits.
+Run 12's sign-off passed every item: setup +16.3 ps at SS, hold +5.3 ps at FF, clock-pin slew 35.2 ps at
+TT against 60, port skew 43.2 ps against 50, IR drop 0.67 %, slew, capacitance, DRC and LVS. What the
+block still misses or leaves unmeasured:
+
+* The figures that rest on the SRAM's typical model are estimates, as said under Kit limits.
+* The scan port links run up to 351 um, from ``scan_in[k]`` to the chain's first flop and from its last
+  flop to ``scan_out[k]``; their hold passes with a 40 ps flow margin, and the chip's scan timing should
+  allow for them.
+* The block has about 78,000 placed cells, against the 54,000 that the requirements give; six lanes are
+  the fewest allowed.

@@ -151,3 +151,12 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 78,031 final, 11,192 final area
+   * - 12 clean-checkout make signoff, register leaf buffers at their flops, threshold-voltage swap; release 1.0
+     - 2e32f8b (flow), 8254b09 (swap stage); cfb5b35 (sign-off), 5c8e268 (release run)
+     - sign-off (PASS), release run (PASS)
+     - +16.3
+     - 0
+     - +5.3
+     - 0
+     - 0 (router), 0 (DRC)
+     - 78,363 final, 11,218 final area

@@ -10,45 +10,47 @@ flat on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
 
 <img src="runs/layout.png" width="240" alt="Routed Pinega-BSU: DFT green, lanes yellow, ingress and egress cyan, selector red, control magenta">
 
-The picture is the routed block of run 11 (release 1.0): the six SRAMs in two rows at the north-east,
+The picture is the routed block of run 12 (release 1.0): the six SRAMs in two rows at the north-east,
 ingress and egress along the west pins, the bit-sliced DFT and lane columns beside them, and the selector
 and control in the south.
 
 ## Release 1.0
 
-Release 1.0 is commit 027cc2c, built and judged by run 11: a `make signoff` from a clean checkout in a
-folder where `signoff` finds the locked limits (its lock item passed), and `signoff run
-signoff/pinega_bsu.toml --release` on that build. Its record is runs/11-spread-placement-and-eco.rst,
-and doc/release.rst says what the release contains and how to rebuild it.
+Release 1.0 is commit 5c8e268, built and judged by run 12: a `make signoff` from a clean checkout in a
+folder where `signoff` finds the locked limits (its lock item passed), at cfb5b35, and `signoff run
+signoff/pinega_bsu.toml --release` on that build at 5c8e268, which adds only the figures that the first
+run recorded in runs/signoff.csv and a paragraph of the plan. Its record is
+runs/12-leaf-buffers-and-vt-swap.rst, and doc/release.rst says what the release contains and how to
+rebuild it. Commit 027cc2c (run 11) was put forward as 1.0 first; its release run failed on the clock-pin
+slew at TT, so it was never released.
 
-The block is **not signed off**. `make signoff` ended **SIGNOFF OPEN**: 28 checks passed, and the one
-that failed, the clock-pin slew at the typical corner (67.9 ps on 12 flops against 60 ps), stands in
-signoff/pending. The release run gave **SIGNOFF FAIL** (29 passed, clocks failed), since nothing may be
-open in a release. Setup (+8.8 ps), hold (+8.7 ps), slew, capacitance, port skew, IR drop, DRC, LVS,
-equivalence and the bench pass, and every own check passes. The hand-off views are built by
-`make handoff`, and their text views are committed in views/, equal to the ones that run 11 built. The
-commits after 027cc2c add only the records of run 11 and these documents.
+The block is signed off. `make signoff` ended **SIGNOFF PASS** (29 passed; frozen, antenna, levels,
+faults and record not applicable), and every own check passed. The release run on the same build ended
+**SIGNOFF PASS** (30 passed, its record item among them). Setup (+16.3 ps), hold (+5.3 ps), slew,
+capacitance, clock-pin slew (35.2 ps at TT), port skew, IR drop, DRC, LVS, equivalence and the bench pass.
+The hand-off views are built by `make handoff`, and their text views are committed in views/, equal to the
+ones that run 12 built. The commits after 5c8e268 add only the records of run 12 and these documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +8.8 ps at SS, hold +8.7 ps at FF, sign-off | 11 |
-| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 11 |
-| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 11 |
-| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 11 |
+| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +16.3 ps at SS, hold +5.3 ps at FF, sign-off | 12 |
+| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 12 |
+| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 12 |
+| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 12 |
 | Beam lanes | 6 to 8, set from the cell count | 6 | 01 |
-| Placed cells | about 54,000 | 78,031 final (11,192 um2), 11,320 flops | 11 |
-| Utilization | 54 % | 55.5 % final (check-targets) | 11 |
-| Outline | 2:1, long edge west, die at most 36,750 um2 | die 135.54 x 271.08 um (36,742 um2), core 133.38 x 266.76 um | 11 |
-| SLVT share | at most 25 % of cells | 17.5 % of final cells | 11 |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 11 |
-| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.67 % (4.68 mV), fed at the bump points | 11 |
-| Power | | 65.7 mW on the workload (SRAMs 41.0 mW, clock 7.1 mW) | 11 |
-| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | clock slew 67.9 ps at TT (limit 60, **fails**), port skew 28.3 ps (limit 50), own skew 60 ps SS / 49 ps FF, insertion 499 ps mean at SS | 11 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 11 |
-| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 11 |
-| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 11 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order, scan definition | built, view check passes, committed text views equal the built ones (`rebuilt`) | 11 |
-| Sign-off | SIGNOFF PASS | OPEN: clocks (clock-pin slew at TT, pending) | 11 |
+| Placed cells | about 54,000 | 78,363 final (11,218 um2), 11,320 flops | 12 |
+| Utilization | 54 % | 55.6 % final (check-targets) | 12 |
+| Outline | 2:1, long edge west, die at most 36,750 um2 | die 135.54 x 271.08 um (36,742 um2), core 133.38 x 266.76 um | 12 |
+| SLVT share | at most 25 % of cells | 17.4 % of final cells | 12 |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 12 |
+| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.67 % (4.68 mV), fed at the bump points | 12 |
+| Power | | 65.8 mW on the workload (SRAMs 41.0 mW, clock 7.1 mW) | 12 |
+| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | clock slew 35.2 ps at TT (limit 60), port skew 43.2 ps (limit 50), own skew 83 ps SS / 60 ps FF, insertion 500 ps mean at SS | 12 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 12 |
+| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 12 |
+| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 12 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order, scan definition | built, view check passes, committed text views equal the built ones (`rebuilt`) | 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`make signoff`, 29 passed) | 12 |
 
 ## RTL freeze
 
@@ -64,7 +66,7 @@ a review or a failing test.
 ## Own checks
 
 `signoff` is the sign-off and measures what it measures; these short scripts cover only what it does not.
-Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 11; run 11
+Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 12; run 11
 added the view check, and all six refused theirs).
 
 | Check | What it holds | Make target |
@@ -79,17 +81,13 @@ added the view check, and all six refused theirs).
 
 ## Open items
 
-- Clock-pin slew at TT: 67.9 ps against 60 ps on 12 flops of clknet_4_5__leaf_g_lane[3].u_lane.sum_clk
-  (run 11). The tree builder left that leaf's buffer 63 um from its 15 flops, in the channel between lane
-  3's SRAMs, and 27 register leaves have their buffer more than 10 um from their flops. The tree step moves
-  only the buffers of split leaves; moving every register leaf's buffer needs the tree and both routes
-  again, which is the next run.
-- Sign-off's clock skew figure is 94.7 ps (run 11) where the own check, over the flops alone, reads 60 ps
-  at SS.
-- The scan_in and scan_out links are up to 351 um long, since the chains are cut from one loop wherever
-  the balance puts the cuts; their hold passes with a 40 ps flow margin.
 - Six lanes end at about 78,000 cells, against the 54,000 of the requirements. Six is the fewest lanes
   allowed.
+- The scan_in and scan_out links are up to 351 um long, since the chains are cut from one loop wherever
+  the balance puts the cuts; their hold passes with a 40 ps flow margin.
+- In run 12 the routed-block ECO's hold repair put a 109 ps hold cell on the in_valid input, whose hold
+  sign-off reads at +63.5 ps at FF; the threshold-voltage swap stage mended the setup that it cost, and
+  the cause in the ECO's repair was not found.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
   reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
 - The interface specification gives about 10 cfg_clk cycles for a register access, and the RTL acknowledges
@@ -128,7 +126,7 @@ The ASAP7 views are read from the platform at run time and never copied into the
 | `make -f tb/bench.mk bench` | all bench runs in Verilator |
 | `make vectors` | regenerates tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow, one stage at a time, each saving its database under build/pinega_bsu |
-| `make signoff` | the flow to GDS (routed-block ECO included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then each own check: scan-shift, check-slices, check-targets, reset-x, negatives; any failure fails it, after all have run |
+| `make signoff` | the flow to GDS (routed-block ECO and threshold-voltage swap included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then each own check: scan-shift, check-slices, check-targets, reset-x, negatives; any failure fails it, after all have run |
 | `make negatives` | each own check once on a bad input |
 | `make handoff` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC per mode, pin order, scan definition) and their check |
 | `make views` | `make handoff`, then the text views copied into views/ for a commit |
