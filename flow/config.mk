@@ -67,17 +67,21 @@ export PLACE_DENSITY = 0.50
 # the fitted ones it read +2.0 ps.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
-# Clock tree
-# The tree is built on LVT buffers with clock wires estimated on M5, and timing is repaired in our own hook
-# once the constraints have been read again against the built tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLOCK_WIRE_LAYER = M5
-# Leaf clusters at most 30 um across. In run 06 one leaf of the sliced DFT registers spanned 122 um, and its
-# far flop saw 96 ps of clock slew at the typical corner, where sign-off allows 60.
-export CTS_CLUSTER_DIAMETER = 30
+# Clock tree (flow/clock_tree.tcl, in place of the platform's tree builder)
+# Every register group of at most CLOCK_LEAF_FLOPS flops within CLOCK_LEAF_SPAN um gets its own leaf driver,
+# a copy of its clock gate or a buffer. Above them a tree cuts the leaf drivers into four parts per level down
+# to CLOCK_NODE_FANOUT per buffer, fed from the port by a trunk repeated every CLOCK_TRUNK_STEP um. The SRAMs
+# hang on tree level CLOCK_SRAM_LEVEL and keep a lead of CLOCK_SRAM_LEAD ps in the balancing, which pads
+# early branches up to the branch at CLOCK_BALANCE_PERCENTILE of the means. Branches with input port
+# registers keep a lead of CLOCK_PORT_LEAD ps.
+export CLOCK_LEAF_FLOPS = 24
+export CLOCK_LEAF_SPAN = 24
+export CLOCK_NODE_FANOUT = 10
+export CLOCK_TRUNK_STEP = 90
+export CLOCK_SRAM_LEVEL = 2
+export CLOCK_SRAM_LEAD = 60
+export CLOCK_PORT_LEAD = 25
+export CLOCK_BALANCE_PERCENTILE = 90
 
 # Hold is repaired at the fast corner from the tree on, 10 ps above zero. Every ps of margin costs hold
 # buffers on the scan chains: on the first tree 1,900 endpoints were below 0 ps, 3,500 below 10 ps and 9,900

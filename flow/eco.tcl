@@ -9,7 +9,7 @@ erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Constraints against the built tree, as after the tree (flow/cts.tcl)
+# Constraints against the built tree, as after the tree (flow/clock_tree.tcl)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -53,7 +53,7 @@ SYNTH_INPUTS = $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_DIR)/flow.sdc
 FLOORPLAN_INPUTS = $(FLOORPLAN_MK) $(FLOW_DIR)/scan.tcl \
   $(wildcard $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl))
 PLACE_INPUTS = $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/set_rc.tcl $(wildcard $(FLOW_DIR)/slices.tcl)
-CTS_INPUTS = $(FLOW_DIR)/cts_setup.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/route.tcl
+CTS_INPUTS = $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/route.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/global_route.tcl
 ECO_INPUTS = $(FLOW_DIR)/eco.tcl
 SWAP_INPUTS = $(FLOW_DIR)/eco_swap.tcl
@@ -160,11 +160,12 @@ if {[llength $$faults]} { error "check: [llength $$faults] faults" }
 puts "check: placed design passes"
 endef
 
-# Clock tree, with our own repair after it
+# Clock tree: our own stage (flow/clock_tree.tcl) in place of the platform's tree builder
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
-	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
 
 # Routing
 # Detailed routing starts only when global routing has left no overflow (global_route stops on it) and

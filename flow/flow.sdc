@@ -17,10 +17,10 @@ set_multicycle_path -hold 4 -from [get_ports scan_en]
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] $shift_period
 
 # Scan-in links
-# Hold into the first flop of a chain is repaired 40 ps short of the sign-off budget. These links run up to
-# 320 um from the south edge to flops of gated stages that are clocked up to 90 ps after the mean. In run 10
-# every endpoint had at least +9.7 ps at global route, and sign-off read scan_in[5] at -11.0 ps (SS).
-set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports {scan_in[*]}]
+# Hold into the first flop of a chain is repaired against the same budget as sign-off, with no margin of its
+# own. Release 1.0 repaired it 40 ps short, because its links ran up to 320 um to flops of gated stages and
+# sign-off read scan_in[5] at -11.0 ps (SS) where global route had shown +9.7 ps. Each chain now starts at a
+# flop near its scan_in pin (at most 60 um, scripts/check_targets.tcl).
 
 # Fanout limit
 # Without one, the repair strings the loads of scan_en (one per flop) on a chain of buffers several ns long.

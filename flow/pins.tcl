@@ -149,11 +149,20 @@ utl::info FLW 922 [format "West edge: %d pins from y %.3f to %.3f um" $order \
   [lindex $slots 0 0] [lindex $slots [expr {$slot - 1}] 0]]
 
 # South edge, west to east
-# Scan inputs, clocks and resets, the register port, then scan outputs, on every sixth M5 track between the
-# M5 straps. With a south row of SRAMs they are spread over the logic zone west of the SRAM columns, because
-# the SRAM grid's own M5 straps stand in the way of a pin under that row. Two high, the whole edge is free.
-set south [concat [bits scan_in 0 15] scan_en rst_n clk cfg_clk cfg_rst_n cfg_req cfg_write \
-  [bits cfg_addr 0 7] [bits cfg_wdata 0 31] cfg_ack [bits cfg_rdata 0 31] [bits scan_out 0 15]]
+# Each chain runs out from the south edge and back (flow/scan.tcl), so scan_in[k] sits just west of
+# scan_out[k], chain 0 at the west end. Chains 0 to 9 take the DFT zone in strips, each pair in the middle
+# of its strip as the flops of release 1.0 (run 12) were placed. Chains 10 to 15 reach the lanes and the
+# selector through the gap between the south flops and the selector strip, and are spread evenly from x = 48
+# to 77 um. East of x = 86 um the nearest flops stand about 64 um up, past what a port link may take.
+# The other pins keep their order: clk in the free slot nearest the middle of the edge, cfg_clk next to it on
+# the east, scan_en and rst_n in the free slots just west of clk, and the rest of the register port spread
+# over the free slots east of cfg_clk.
+# Pins go on every sixth M5 track between the M5 straps. With a south row of SRAMs they keep to the logic
+# zone west of the SRAM columns, because the SRAM grid's own M5 straps stand in the way of a pin under that
+# row. Two high, the whole edge is free.
+set scan_pairs {2.4 4.2 7.4 11.9 16.4 20.9 25.4 29.9 35.0 40.2 47.9 53.8 59.6 65.4 71.3 77.1}
+set register_port [concat cfg_rst_n cfg_req cfg_write [bits cfg_addr 0 7] [bits cfg_wdata 0 31] cfg_ack \
+  [bits cfg_rdata 0 31]]
 set sram_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
 if {$count > 6} {
   set south_right [expr {$core_right - 3 * $sram_width - 21.0 - 2.0}]
@@ -162,18 +171,74 @@ if {$count > 6} {
 }
 set columns [free_positions 0.012 0.288 [expr {$core_left + 2.0}] $south_right \
   $::env(PDN_M5_STRAPS) $core_left 0.036]
-if {[llength $columns] < [llength $south]} {
-  utl::error FLW 924 "South edge: [llength $columns] slots for [llength $south] pins."
+set pin_count [expr {2 * [llength $scan_pairs] + 4 + [llength $register_port]}]
+if {[llength $columns] < $pin_count} {
+  utl::error FLW 924 "South edge: [llength $columns] slots for $pin_count pins."
 }
-set step [expr {double([llength $columns]) / [llength $south]}]
+
+proc nearest_column {columns x} {
+  set best 0
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    if {abs([lindex $columns $index] - $x) < abs([lindex $columns $best] - $x)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# Scan pairs
+set taken {}
+set next 0
+for {set chain 0} {$chain < [llength $scan_pairs]} {incr chain} {
+  set x [lindex $scan_pairs $chain]
+  set index [expr {max($next, [nearest_column $columns $x])}]
+  if {$index + 1 >= [llength $columns]} {
+    utl::error FLW 926 "South edge: no slot pair for chain $chain."
+  }
+  dict set taken $index "scan_in\[$chain\]"
+  dict set taken [expr {$index + 1}] "scan_out\[$chain\]"
+  set next [expr {$index + 2}]
+  set pair_x($chain) [lindex $columns $index]
+}
+
+# Clocks, resets and the register port in the slots left
+set free {}
+for {set index 0} {$index < [llength $columns]} {incr index} {
+  if {![dict exists $taken $index]} {
+    lappend free $index
+  }
+}
+set middle [expr {($core_left + $core_right) / 2}]
+set free_columns [lmap index $free {lindex $columns $index}]
+set clock_slot [nearest_column [lrange $free_columns 0 end-1] $middle]
+if {$clock_slot < 2} {
+  utl::error FLW 927 "South edge: no free slots west of clk."
+}
+foreach name {scan_en rst_n clk cfg_clk} offset {-2 -1 0 1} {
+  dict set taken [lindex $free [expr {$clock_slot + $offset}]] $name
+}
+set east_free [lrange $free [expr {$clock_slot + 2}] end]
+if {[llength $east_free] < [llength $register_port]} {
+  utl::error FLW 924 "South edge: [llength $east_free] slots east of cfg_clk for [llength $register_port] pins."
+}
+set step [expr {double([llength $east_free]) / [llength $register_port]}]
 set order 0
-foreach name $south {
-  set x [lindex $columns [expr {int($order * $step)}]]
+foreach name $register_port {
+  dict set taken [lindex $east_free [expr {int($order * $step)}]] $name
+  incr order
+}
+
+set order 0
+foreach index [lsort -integer [dict keys $taken]] {
+  set name [dict get $taken $index]
+  set x [lindex $columns $index]
   place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length] -force_to_die_boundary
   puts $order_file "south\t$order\t$name\tM5\t$x\t0.000"
   incr order
 }
+utl::info FLW 928 [format "South edge: %d pins, scan pairs from x %.3f to %.3f um, clk at %.3f um" $order \
+  $pair_x(0) $pair_x([expr {[llength $scan_pairs] - 1}]) [lindex $free_columns $clock_slot]]
 close $order_file
 
 # Every port must have a pin now, or the stock placer would add one anywhere

@@ -140,47 +140,60 @@ if {!$placed} {
   }
 
   # Chain order
-  # Every chain is a piece of one loop through all compute flops, so every link joins two neighbours, the
-  # links between clock branches included. The loop walks around a spanning tree of 4 um cells (spanning
-  # tree coverage). It is then shortened by 2-opt and by moving short runs of flops, and each run of one
-  # clock branch is moved next to flops of its own branch. In that search a change of clock branch costs
-  # as much as 30 um of wire and each um of a link beyond 10 um costs 11, so a change is kept rather than
-  # a link of more than about 12 um. A short link between branches is where the hold buffers go: 1.35 each
-  # at the clock tree in a trial of this order with a lower branch cost, against 0.04 on a link inside a
-  # branch. Run 08 grouped x strips by branch and had scan links of up to 178 um, with slew and hold
-  # failures on them.
+  # Each chain runs out from its pair of scan pins on the south edge and back through a region of its own,
+  # so that it starts and ends near its pins. The flops within 50 um of the edge go to the chain whose pins
+  # are nearest in x. The rest are cut into regions by halving the chains again and again: a walk around a
+  # spanning tree of 4 um cells (spanning tree coverage) starts on the south edge between the two halves,
+  # and its first flops go to the east half, the others to the west half, so that the border is a path of
+  # the tree from that point. Each chain walks its region, is opened at the link nearest its pins, and is
+  # then shortened by 2-opt and by moving short runs of flops, and each run of one clock branch is moved next
+  # to flops of its own branch. In that search a change of clock branch costs as much as 30 um of wire and
+  # each um of a link beyond 10 um costs 11, so a change is kept rather than a link of more than about 12 um.
+  # A short link between branches is where the hold buffers go: 1.35 each at the clock tree in a trial with
+  # a lower branch cost, against 0.04 on a link inside a branch. The DFT zone holds no flops from y = 30 to
+  # 88 um, so each chain of that zone crosses the gap twice, in links of about 60 um.
   set micron [$block getDbUnitsPerMicron]
   set ::branch_penalty [expr {30 * $micron}]
   set ::link_limit [expr {10 * $micron}]
+  set ::port_limit [expr {30 * $micron}]
 
+  # Each um of a port link beyond 30 um costs another 100, so that no search trades a long port link for
+  # shorter links inside the chain.
   proc link_cost {a b} {
     set length [expr {abs($::flop_x($a) - $::flop_x($b)) + abs($::flop_y($a) - $::flop_y($b))}]
     expr {$length + 10 * max(0, $length - $::link_limit) +
-      ($::flop_branch($a) != $::flop_branch($b) ? $::branch_penalty : 0)}
+      ($::flop_branch($a) != $::flop_branch($b) ? $::branch_penalty : 0) +
+      ($::flop_branch($a) < 0 || $::flop_branch($b) < 0 ? 100 * max(0, $length - $::port_limit) : 0)}
   }
 
   # The tree spans every cell of the core. Cells that hold flops are joined first, along the same main
   # clock branch first and vertically first. Empty cells join in order of their distance to a flop, so a
   # gap between groups of flops is bridged where it is narrowest. The walk keeps the tree on its left and
   # passes each cell's quadrants in turn. The flops of a cell are dealt to its quadrants by rank in y and
-  # then in x, not by position, so that no side of a row of cells goes empty.
-  proc tree_walk {flops core cell} {
+  # then in x, not by position, so that no side of a row of cells goes empty. With a landscape, the tree is
+  # that of the landscape's flops, and the walk meets only its own.
+  proc tree_walk {flops core cell root {landscape {}}} {
     set left [$core xMin]
     set bottom [$core yMin]
     set columns [expr {([$core xMax] - $left) / $cell + 1}]
     set rows [expr {([$core yMax] - $bottom) / $cell + 1}]
-    foreach flop $flops {
-      set i [expr {max(0, min($columns - 1, ($::flop_x($flop) - $left) / $cell))}]
-      set j [expr {max(0, min($rows - 1, ($::flop_y($flop) - $bottom) / $cell))}]
-      lappend members($i,$j) $flop
+    if {![llength $landscape]} {
+      set landscape $flops
+    }
+    foreach group {members occupants} list [list $flops $landscape] {
+      foreach flop $list {
+        set i [expr {max(0, min($columns - 1, ($::flop_x($flop) - $left) / $cell))}]
+        set j [expr {max(0, min($rows - 1, ($::flop_y($flop) - $bottom) / $cell))}]
+        lappend ${group}($i,$j) $flop
+      }
     }
 
     # Distance of every cell to one with flops, and the main branch of each cell with flops
-    set queue [array names members]
+    set queue [array names occupants]
     foreach key $queue {
       set distance($key) 0
       set counts {}
-      foreach flop $members($key) {
+      foreach flop $occupants($key) {
         dict incr counts $::flop_branch($flop)
       }
       set main($key) [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
@@ -264,9 +277,9 @@ if {!$placed} {
       }
     }
 
-    # Walk, nearest flop first inside a quadrant
+    # Walk from the south-west quadrant of the root cell, nearest flop first inside a quadrant
     set path {}
-    set i 0
+    set i $root
     set j 0
     set quadrant 0
     while 1 {
@@ -306,7 +319,7 @@ if {!$placed} {
       } else {
         set quadrant $along
       }
-      if {$i == 0 && $j == 0 && $quadrant == 0} break
+      if {$i == $root && $j == 0 && $quadrant == 0} break
     }
     if {[llength $path] != [llength $flops]} {
       error "scan: the tree walk met [llength $path] of [llength $flops] flops"
@@ -319,7 +332,7 @@ if {!$placed} {
     lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]
   }
 
-  # 2-opt, then runs of one to three flops moved, each within a window of the path. The first flop stays.
+  # 2-opt, then runs of one to three flops moved, each within a window of the path. Both ends stay.
   proc shorten_path {path window} {
     set count [llength $path]
     for {set pass 0} {$pass < 6} {incr pass} {
@@ -328,13 +341,10 @@ if {!$placed} {
         set a [lindex $path $first]
         set b [lindex $path [expr {$first + 1}]]
         set cut [link_cost $a $b]
-        for {set last [expr {$first + 2}]} {$last < min($count, $first + $window)} {incr last} {
+        for {set last [expr {$first + 2}]} {$last < min($count - 1, $first + $window)} {incr last} {
           set c [lindex $path $last]
-          set delta [expr {[link_cost $a $c] - $cut}]
-          if {$last + 1 < $count} {
-            set d [lindex $path [expr {$last + 1}]]
-            set delta [expr {$delta + [link_cost $b $d] - [link_cost $c $d]}]
-          }
+          set d [lindex $path [expr {$last + 1}]]
+          set delta [expr {[link_cost $a $c] + [link_cost $b $d] - $cut - [link_cost $c $d]}]
           if {$delta < 0} {
             set path [reverse_between $path $first $last]
             incr gain [expr {-$delta}]
@@ -419,8 +429,8 @@ if {!$placed} {
   }
 
   # A run of one branch between flops of other branches is moved, either way round, between two flops next
-  # to the 8 flops of its own branch nearest to either of its ends, where that lowers the cost. The first
-  # flop stays.
+  # to the 8 flops of its own branch nearest to either of its ends, where that lowers the cost. Both ends
+  # stay.
   proc join_branch_runs {path cell} {
     foreach flop $path {
       lappend grid($::flop_branch($flop),[expr {$::flop_x($flop) / $cell}],[expr {$::flop_y($flop) / $cell}]) $flop
@@ -502,47 +512,124 @@ if {!$placed} {
     return [shorten_path [join_branch_runs $path $cell] 40]
   }
 
-  set core [$block getCoreArea]
-  set cell [expr {4 * $micron}]
-  set config_path {}
-  if {[llength $config]} {
-    set loop [tree_walk $config $core $cell]
-    set longest {}
-    for {set index 0} {$index < [llength $loop]} {incr index} {
-      set a [lindex $loop $index]
-      set b [lindex $loop [expr {($index + 1) % [llength $loop]}]]
-      set length [expr {abs($::flop_x($a) - $::flop_x($b)) + abs($::flop_y($a) - $::flop_y($b))}]
-      if {![llength $longest] || $length > [lindex $longest 0]} {
-        set longest [list $length $index]
-      }
-    }
-    set index [lindex $longest 1]
-    set config_path [order_path [concat [lrange $loop $index+1 end] [lrange $loop 0 $index]] [expr {3 * $micron}]]
+  # Scan pins as ends of the paths, on no clock branch
+  proc pin_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # The cfg_clk flops close the last chain, behind one lockup latch. The compute loop is opened at the flop
-  # nearest to either end of the cfg_clk run, and the compute path ends there.
-  set loop [tree_walk $compute $core $cell]
+  foreach port {scan_in scan_out} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set node $port$chain
+      lassign [pin_location [$block findBTerm "$port\[$chain\]"]] ::flop_x($node) ::flop_y($node)
+      set ::flop_branch($node) -1
+    }
+  }
+
   set config_chain [expr {$chains - 1}]
-  if {[llength $config_path]} {
-    set nearest {}
-    set index 0
-    foreach flop $loop {
-      foreach end [list [lindex $config_path 0] [lindex $config_path end]] {
-        set distance [expr {abs($::flop_x($flop) - $::flop_x($end)) + abs($::flop_y($flop) - $::flop_y($end))}]
-        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $index $end]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ::chain_length($chain) [expr {$total / $chains + ($chain >= $chains - $total % $chains)}]
+    set ::compute_length($chain) $::chain_length($chain)
+  }
+  if {[llength $config] >= $::chain_length($config_chain)} {
+    error "scan: [llength $config] cfg_clk flops do not fit in one chain of $::chain_length($config_chain)"
+  }
+  incr ::compute_length($config_chain) -[llength $config]
+
+  set core [$block getCoreArea]
+  set cell [expr {4 * $micron}]
+
+  proc root_column {x core cell} {
+    expr {max(0, min(([$core xMax] - [$core xMin]) / $cell, ($x - [$core xMin]) / $cell))}
+  }
+
+  proc split_regions {flops group core cell} {
+    if {[llength $group] == 1} {
+      set ::region([lindex $group 0]) $flops
+      return
+    }
+    set half [expr {[llength $group] / 2}]
+    set west [lrange $group 0 $half-1]
+    set east [lrange $group $half end]
+    set east_count 0
+    foreach chain $east {
+      incr east_count $::far_length($chain)
+    }
+    set border [expr {($::flop_x(scan_out[lindex $west end]) + $::flop_x(scan_in[lindex $east 0])) / 2}]
+    set tour [tree_walk $flops $core $cell [root_column $border $core $cell] $::far_flops]
+    split_regions [lrange $tour 0 $east_count-1] $east $core $cell
+    split_regions [lrange $tour $east_count end] $west $core $cell
+  }
+
+  # A loop opened at the link whose ends lie nearest to the head and tail nodes, which then close the path
+  proc open_loop {loop head tail} {
+    set count [llength $loop]
+    set best {}
+    for {set index 0} {$index < $count} {incr index} {
+      set a [lindex $loop $index]
+      set b [lindex $loop [expr {($index + 1) % $count}]]
+      set cut [link_cost $a $b]
+      foreach {first last reversed} [list $b $a 0 $a $b 1] {
+        set cost [expr {[link_cost $head $first] + [link_cost $last $tail] - $cut}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $index $reversed]
         }
       }
-      incr index
     }
-    lassign $nearest distance index end
-    if {$end != [lindex $config_path 0]} {
-      set config_path [lreverse $config_path]
+    lassign $best cost index reversed
+    set path [concat [lrange $loop $index+1 end] [lrange $loop 0 $index]]
+    if {$reversed} {
+      set path [lreverse $path]
     }
-    set loop [concat [lrange $loop $index end] [lrange $loop 0 $index-1]]
+    return [concat [list $head] $path [list $tail]]
   }
-  set compute_path [lreverse [order_path $loop [expr {3 * $micron}]]]
+
+  # Near and far flops
+  set ::far_flops {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set near_part($chain) {}
+  }
+  foreach flop $compute {
+    if {$::flop_y($flop) - [$core yMin] >= 50 * $micron} {
+      lappend ::far_flops $flop
+      continue
+    }
+    set chain 0
+    while {$chain + 1 < $chains &&
+        2 * $::flop_x($flop) > $::flop_x(scan_out$chain) + $::flop_x(scan_in[expr {$chain + 1}])} {
+      incr chain
+    }
+    lappend near_part($chain) $flop
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ::far_length($chain) [expr {$::compute_length($chain) - [llength $near_part($chain)]}]
+    if {$::far_length($chain) < 0} {
+      error "scan: chain $chain has more flops near its pins than its length"
+    }
+  }
+  split_regions $::far_flops [lsort -integer [array names ::far_length]] $core $cell
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ::region($chain) [concat $near_part($chain) $::region($chain)]
+  }
+
+  # The cfg_clk flops close the config chain behind one lockup latch. Their path ends at scan_out and starts
+  # near it, so the compute flops of the chain come back to the pins before the latch.
+  set config_path {}
+  if {[llength $config]} {
+    set node scan_out$config_chain
+    set loop [tree_walk $config $core $cell [root_column $::flop_x($node) $core $cell]]
+    set config_path [lrange [order_path [open_loop $loop $node $node] [expr {3 * $micron}]] 1 end-1]
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head scan_in$chain
+    set tail scan_out$chain
+    if {$chain == $config_chain && [llength $config_path]} {
+      set tail [lindex $config_path 0]
+    }
+    set root [root_column [expr {($::flop_x($head) + $::flop_x(scan_out$chain)) / 2}] $core $cell]
+    set loop [tree_walk $::region($chain) $core $cell $root]
+    set ::compute_path($chain) [lrange [order_path [open_loop $loop $head $tail] [expr {3 * $micron}]] 1 end-1]
+  }
 
   # A synchronizer's first stage may feed its second stage and the next scan flop, never a lockup latch or
   # scan_out, so it must not close its clock's run in a chain.
@@ -596,11 +683,6 @@ if {!$placed} {
     return $inst
   }
 
-  proc pin_location {bterm} {
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
   set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -612,27 +694,46 @@ if {!$placed} {
     set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
   }
 
+  proc distance {a b} {
+    expr {abs($::flop_x($a) - $::flop_x($b)) + abs($::flop_y($a) - $::flop_y($b))}
+  }
+
   set definition [open $::env(RESULTS_DIR)/scan_chains.txt w]
   puts $definition "# Scan chains of [$block getName], in shift order from scan-in to scan-out"
   puts $definition "# Shift with scan_en high and one tester clock on clk and cfg_clk. The last column of a cell is the number"
   puts $definition "# of inversions between the scan-in port and its data input. Every flop shows QN to the next one."
-  set start 0
   set lockups 0
+  set longest_port 0
+  set longest_link 0
+  set long_links 0
+  set branch_changes 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$total / $chains + ($chain >= $chains - $total % $chains)}]
-    set config_part {}
-    if {$chain == $config_chain} {
-      if {[llength $config_path] >= $length} {
-        error "scan: [llength $config_path] cfg_clk flops do not fit in one chain of $length"
+    set members [close_run_on_plain_flop $::compute_path($chain)]
+    if {$chain == $config_chain && [llength $config_path]} {
+      set members [concat $members [close_run_on_plain_flop $config_path]]
+    }
+
+    # Figures at the globally placed locations
+    set longest 0
+    set changes 0
+    foreach a [lrange $members 0 end-1] b [lrange $members 1 end] {
+      set length [distance $a $b]
+      set longest [expr {max($longest, $length)}]
+      if {$length > 20 * $micron} {
+        incr long_links
       }
-      set config_part $config_path
+      if {$::flop_clock($a) eq $::flop_clock($b) && $::flop_branch($a) != $::flop_branch($b)} {
+        incr changes
+      }
     }
-    set compute_length [expr {$length - [llength $config_part]}]
-    set members [close_run_on_plain_flop [lrange $compute_path $start [expr {$start + $compute_length - 1}]]]
-    incr start $compute_length
-    if {[llength $config_part]} {
-      set members [concat $members [close_run_on_plain_flop $config_part]]
-    }
+    incr branch_changes $changes
+    set longest_link [expr {max($longest_link, $longest)}]
+    set in_link [distance scan_in$chain [lindex $members 0]]
+    set out_link [distance [lindex $members end] scan_out$chain]
+    set longest_port [expr {max($longest_port, $in_link, $out_link)}]
+    puts [format "scan: chain %d, %d flops, port links %.1f and %.1f um, longest link %.1f um, %d branch changes" \
+      $chain [llength $members] [expr {$in_link / double($micron)}] [expr {$out_link / double($micron)}] \
+      [expr {$longest / double($micron)}] $changes]
 
     # Scan-in port buffer
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -653,6 +754,7 @@ if {!$placed} {
       [$buffer findITerm Y] connect $source_net
     }
 
+    set length $::chain_length($chain)
     puts $definition "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length inversions $length"
     set previous ""
     set inversions 0
@@ -715,6 +817,8 @@ if {!$placed} {
   close $definition
   puts "scan: stitched $total flops into $chains chains of [expr {$total / $chains}] or more,\
     [llength $config] cfg_clk flops in chain $config_chain, $lockups lockup latches"
+  puts [format "scan: longest port link %.1f um, longest link %.1f um, %d links over 20 um, %d branch changes" \
+    [expr {$longest_port / double($micron)}] [expr {$longest_link / double($micron)}] $long_links $branch_changes]
   puts "scan: [llength $nonscan] reset synchronizer flops left out: [join [lsort $nonscan] {, }]"
 
   # scan_en port buffer and tree

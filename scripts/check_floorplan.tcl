@@ -234,8 +234,13 @@ proc run_checks {} {
     lappend west {*}[bits in_data [expr {64 * $band}] [expr {64 * $band + 63}]] \
       {*}[bits bs_data [expr {64 * $band}] [expr {64 * $band + 63}]]
   }
-  set south [concat [bits scan_in 0 15] scan_en rst_n clk cfg_clk cfg_rst_n cfg_req cfg_write \
-    [bits cfg_addr 0 7] [bits cfg_wdata 0 31] cfg_ack [bits cfg_rdata 0 31] [bits scan_out 0 15]]
+  set scan_pairs {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_pairs "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set south_others [concat scan_en rst_n clk cfg_clk cfg_rst_n cfg_req cfg_write [bits cfg_addr 0 7] \
+    [bits cfg_wdata 0 31] cfg_ack [bits cfg_rdata 0 31]]
+  set south [concat $scan_pairs $south_others]
 
   set m6_straps [strap_spans $block M6 west]
   set m5_straps [strap_spans $block M5 south]
@@ -289,7 +294,10 @@ proc run_checks {} {
   }
 
   # South pins
-  set previous -1.0
+  # M5 on every sixth track, clear of the M5 straps. West to east, scan_in[k] is followed at once by
+  # scan_out[k] and the pairs come in chain order. The other pins keep their order, with clk in the middle
+  # of the edge and cfg_clk next to it.
+  set placed {}
   foreach name $south {
     if {![dict exists $seen $name]} {
       fail "$name has no pin"
@@ -298,14 +306,39 @@ proc run_checks {} {
     lassign [dict get $seen $name] layer x y left low high
     expect {$low == 0.0} "$name is not on the south edge"
     expect {$layer eq "M5"} "$name is on $layer, the south edge takes M5"
-    expect {$x > $previous} "$name breaks the south order at x $x"
     expect {[on_pitch $x 0.012 0.288]} "$name is off every sixth M5 track (x $x)"
     foreach span $m5_straps {
       if {$x - 0.012 < [lindex $span 1] + 0.024 && $x + 0.012 > [lindex $span 0] - 0.024} {
         fail "$name at x $x is within spacing of an M5 strap"
       }
     }
-    set previous $x
+    lappend placed [list $x $name]
+  }
+  set sequence [lmap entry [lsort -real -index 0 $placed] {lindex $entry 1}]
+  set xs [lsort -real [lmap entry $placed {lindex $entry 0}]]
+  expect {[llength [lsort -unique -real $xs]] == [llength $xs]} "two south pins share an x"
+  set others {}
+  set pairs {}
+  foreach name $sequence {
+    if {$name in $scan_pairs} {
+      lappend pairs $name
+    } else {
+      lappend others $name
+    }
+  }
+  expect {$others eq $south_others} "the south pins other than scan break their order"
+  expect {$pairs eq $scan_pairs} "the scan pins are not in pairs of scan_in and scan_out in chain order"
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set index [lsearch -exact $sequence "scan_in\[$chain\]"]
+    expect {$index >= 0 && [lindex $sequence [expr {$index + 1}]] eq "scan_out\[$chain\]"} \
+      "scan_out\[$chain\] is not next to scan_in\[$chain\]"
+  }
+  set clock [lsearch -exact $sequence clk]
+  expect {[lindex $sequence [expr {$clock + 1}]] eq "cfg_clk"} "cfg_clk is not next to clk"
+  if {[dict exists $seen clk]} {
+    set clock_x [lindex [dict get $seen clk] 1]
+    expect {abs($clock_x - ($core_left + $core_right) / 2) < 3.0} \
+      [format "clk at x %.3f is not in the middle of the south edge" $clock_x]
   }
 
   # Routing layers

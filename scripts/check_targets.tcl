@@ -51,7 +51,6 @@ proc clock_figures {corner} {
     } else {
       source $::env(PLATFORM_DIR)/setRC.tcl
     }
-    set_wire_rc -clock -layer [setting CTS_CLOCK_WIRE_LAYER]
     estimate_parasitics -placement
   }
   set ::clock_tree_built 1
@@ -164,6 +163,8 @@ proc run_checks {} {
   set lengths {}
   set counted {}
   set listed {}
+  set heads {}
+  set tails {}
   while {[gets $file line] >= 0} {
     incr number
     if {[regexp {^\s*(#.*)?$} $line]} continue
@@ -180,7 +181,16 @@ proc run_checks {} {
       }
       dict set listed $name 1
       dict incr counted $chain
-    } elseif {![regexp {^(lockup \S+ (clk|cfg_clk) \d+|nonscan \S+ (clk|cfg_clk))$} $line]} {
+      if {![dict exists $heads $chain]} {
+        dict set heads $chain $name
+      }
+      dict set tails $chain $name
+    } elseif {[regexp {^lockup (\S+) (clk|cfg_clk) \d+$} $line -> name]} {
+      if {$chain < 0} {
+        error "$definition line $number: $name is outside a chain"
+      }
+      dict set tails $chain $name
+    } elseif {![regexp {^nonscan \S+ (clk|cfg_clk)$} $line]} {
       error "$definition line $number is not understood: $line"
     }
   }
@@ -210,6 +220,41 @@ proc run_checks {} {
     append figure ": [join $faults {, }]"
   }
   result [expr {[llength $faults] ? "FAIL" : "PASS"}] "scan chains" $figure
+
+  # Scan port links
+  # From the centre of scan_in[k] to the first cell of chain k and from its last cell to scan_out[k], at
+  # most 60 um. The flow repairs hold on these links with no margin of its own (flow/flow.sdc).
+  set limit 60.0
+  foreach inst [$::block getInsts] {
+    set cell([regsub -all {\\(.)} [$inst getName] {\1}]) $inst
+  }
+  set links {}
+  set over 0
+  dict for {chain length} $lengths {
+    if {![dict exists $heads $chain]} {
+      error "chain $chain has no flops"
+    }
+    foreach port {scan_in scan_out} name [list [dict get $heads $chain] [dict get $tails $chain]] {
+      set term [$::block findBTerm "$port\[$chain\]"]
+      if {$term eq "NULL" || ![info exists cell($name)]} {
+        error "no port $port\[$chain\] or no instance $name in the database"
+      }
+      set box [$term getBBox]
+      lassign [$cell($name) getLocation] x y
+      set link [expr {abs([um [expr {[$box xMin] + [$box xMax]}]] / 2 - [um $x]) +
+        abs([um [expr {[$box yMin] + [$box yMax]}]] / 2 - [um $y])}]
+      lappend links [list $link "$port\[$chain\]"]
+      if {$link > $limit} {
+        incr over
+      }
+    }
+  }
+  set links [lsort -real -decreasing -index 0 $links]
+  set figure [format "longest %.1f um (%s), limit %.0f um, %d links" {*}[lindex $links 0] $limit [llength $links]]
+  if {$over} {
+    append figure ", $over over the limit"
+  }
+  result [expr {$over ? "FAIL" : "PASS"}] "scan port links" $figure
 
   # Clock tree
   # Before the tree the clock ports drive the gates and flops themselves, after it only the root buffers.

@@ -32,8 +32,19 @@ def bits(name, first, last):
 
 # Pin order rule
 # West edge, south to north: the tags and handshakes of both streams and the report stream, then one band
-# per beam, in_data[64k +: 64] and bs_data[64k +: 64]. South edge, west to east: scan inputs, clocks and
-# resets, the register port, scan outputs.
+# per beam, in_data[64k +: 64] and bs_data[64k +: 64]. South edge, west to east: scan_en, rst_n, clk,
+# cfg_clk and the register port, with the 16 pairs of scan_in[k] and scan_out[k] among them in chain order.
+# Where the pairs fall between the other pins is not part of the rule.
+SCAN_PAIRS = [f"scan_{port}[{chain}]" for chain in range(16) for port in ("in", "out")]
+
+
+def south_rule(names, others):
+    pairs = iter(SCAN_PAIRS)
+    rest = iter(others)
+    expected = [next(pairs, "end") if name in SCAN_PAIRS else next(rest, "end") for name in names]
+    return expected + list(pairs) + list(rest)
+
+
 def order_rule():
     west = []
     for stream in ("in", "bs"):
@@ -42,9 +53,8 @@ def order_rule():
     west += ["rpt_valid", "rpt_ready", *bits("rpt_data", 0, 63)]
     for band in range(8):
         west += bits("in_data", 64 * band, 64 * band + 63) + bits("bs_data", 64 * band, 64 * band + 63)
-    south = [*bits("scan_in", 0, 15), "scan_en", "rst_n", "clk", "cfg_clk", "cfg_rst_n", "cfg_req", "cfg_write",
-             *bits("cfg_addr", 0, 7), *bits("cfg_wdata", 0, 31), "cfg_ack", *bits("cfg_rdata", 0, 31),
-             *bits("scan_out", 0, 15)]
+    south = ["scan_en", "rst_n", "clk", "cfg_clk", "cfg_rst_n", "cfg_req", "cfg_write", *bits("cfg_addr", 0, 7),
+             *bits("cfg_wdata", 0, 31), "cfg_ack", *bits("cfg_rdata", 0, 31)]
     return {"west": west, "south": south}
 
 
@@ -425,6 +435,12 @@ def check(folder):
         if [row["order"] for row in rows] != list(range(len(rows))):
             faults.append(f"pin_order.tsv: {edge} order numbers are not 0 to {len(rows) - 1}")
         names = [row["pin"] for row in rows]
+        if edge == "south":
+            expected = south_rule(names, expected)
+            for chain in range(16):
+                if (f"scan_in[{chain}]" in names and f"scan_out[{chain}]" in names and
+                        names.index(f"scan_out[{chain}]") != names.index(f"scan_in[{chain}]") + 1):
+                    faults.append(f"pin_order.tsv: scan_out[{chain}] does not sit next to scan_in[{chain}]")
         if names != expected:
             first = next((i for i, pair in enumerate(zip(names, expected)) if pair[0] != pair[1]),
                          min(len(names), len(expected)))

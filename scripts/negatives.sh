@@ -7,6 +7,8 @@
 #   scan-shift       the scan definition with two neighbouring flops of chain 0 swapped
 #   check-slices     a copy of the database with the first scripted DFT register moved 40 um toward the middle
 #   check-targets    the scan definition with chain 15 left out
+#   scan port links  the scan definition with the first flop of chain 0 swapped with its middle one, which
+#                    lies at the far end of the chain (check-targets)
 #   check-floorplan  a copy of the globally placed database with the first SRAM moved 5 um east
 #   check-views      the views with the LEF shapes of the first two M4 pins of the west edge swapped
 # The script passes only if every check fails on its bad input, and says which did not.
@@ -42,6 +44,14 @@ for line in lines:
 if len(kept) == len(lines):
     sys.exit("no chain 15")
 open(sys.argv[2] + "/fifteen_chains.txt", "w").write("\n".join(kept) + "\n")
+start = next(i for i, line in enumerate(lines) if line.startswith("chain "))
+end = next((i for i, line in enumerate(lines) if i > start and line.startswith("chain ")), len(lines))
+chain_flops = [i for i in range(start, end) if lines[i].startswith("flop ")]
+head, middle = chain_flops[0], chain_flops[len(chain_flops) // 2]
+far_head = list(lines)
+far_head[head] = " ".join(["flop", lines[middle].split()[1]] + lines[head].split()[2:])
+far_head[middle] = " ".join(["flop", lines[head].split()[1]] + lines[middle].split()[2:])
+open(sys.argv[2] + "/far_head_chains.txt", "w").write("\n".join(far_head) + "\n")
 EOF2
 mkdir "$work/views"
 ln -s "$views"/* "$work/views/"
@@ -130,6 +140,8 @@ expect_failure check-slices "FAIL: u_dft_v.stage2_re" \
   env SLICES_DB="$work/moved_register.odb" timeout 900 openroad -no_init -no_splash -exit scripts/check_slices.tcl
 expect_failure check-targets "^FAIL +scan chains" \
   make --no-print-directory check-targets TARGETS_DB="$database" TARGETS_CHAINS="$work/fifteen_chains.txt"
+expect_failure scan-port-links "^FAIL +scan port links" \
+  make --no-print-directory check-targets TARGETS_DB="$database" TARGETS_CHAINS="$work/far_head_chains.txt"
 expect_failure check-floorplan "FLOORPLAN CHECK FAILED" \
   make --no-print-directory check-floorplan FLOORPLAN_CHECK_DB="$work/moved_sram.odb"
 expect_failure check-views "FAULT LEF: along the west edge" python3 scripts/check_views.py "$work/views"
