@@ -121,33 +121,79 @@ lane stages are gated by their valid bits, the accumulators, seed and write-back
 and the capture registers and the selector datapath by the selector's schedule. Every gate takes
 ``scan_en`` as its test enable.
 
-The ``clk`` tree is the tree builder's, on LVT buffers and sized against M5 wires, with steps of our own
-after it (flow/cts.tcl). The balancing steps measure arrivals on global routes of the tree, since the
-placement estimate takes every clock wire for M5 and missed the routed branch means by 13 ps (one standard
-deviation) in run 08, against 7.5 ps on global routes.
+The ``clk`` tree is our own (flow/clock_tree.tcl) and is built from the leaves up. Each clock gate's
+registers are cut at count medians into groups of at most 24 flops within 24 um, and every group gets its
+own copy of the gate, with the same enable and test enable, at the group's centroid. Ungated registers get
+a buffer per group in the same way. So every flop sits exactly one leaf driver below the tree, whether its
+gate clocks 12 flops or 524, and the big gates of the DFT columns and the egress no longer hang deep
+subtrees under one cell. Above the leaf drivers an H-tree cuts them into four parts of equal count per
+level, across the longer side and then across the other side, with a buffer at the centre of each part,
+down to about ten leaf drivers per buffer. A trunk repeated every 90 um feeds the root from the ``clk`` pin
+in the middle of the south edge. Drivers are sized for their load (pins and 1.3 times the half perimeter of
+wire at 0.2 fF/um), and clock nets route on M4 to M7.
 
-- The SRAM clock pins are taken off before the tree and hung on the nearest net that clocks clock gates,
-  about one gate and one branch ahead of their lane registers, which eases hold at the SRAM inputs.
-- Leaves whose registers span more than 40 um are split into groups of at most 25 um. The builder leaves
-  the remainder of a sliced register column on one leaf along the column, which gave 165 ps of clock slew
-  at TT where sign-off allows 60 (run 07). A group of up to 12 flops joins a sibling leaf within 20 um, and
-  any other group gets a copy of its leaf buffer at the same level of the tree.
-- Registers that share a net with clock gates or buffers of other branches get a copy of that net's buffer,
-  so that delaying them never delays another branch.
-- Leaves below each clock gate are balanced to the gate's latest leaf, at most 20 ps after the mean of its
-  leaves. Gates that clock a column of the block put their leaves at quite different wire lengths from the
-  gate (594 to 639 ps under one DFT stage gate at global route in run 09).
-- Branches are balanced. The builder hangs the 74 gates on one coarse tree, so the branches' mean arrivals
-  spread over about 150 ps at SS, and scan links and datapaths between branches paid for it in hold buffers.
-  Every branch (the registers behind one gate, or on one ungated leaf) is delayed by buffers in front of its
-  gate or leaf buffer up to the latest branch, and each SRAM is kept 100 ps ahead of that target so that its
-  read data meets hold at the capture registers.
+Each SRAM gets a buffer at its clock pin, fed from the nearest second-level net of the tree, so it is
+clocked one tree stage and one leaf driver ahead of its lane registers. Its inputs need 50 ps of hold at
+every corner, and the lead saves most of the hold buffers there.
 
-Scan uses 16 chains balanced within one flop, stitched after global placement as pieces of one short loop
-through all compute flops. A change of clock branch along the loop costs as much as 30 um of wire, so the
-links between branches are few and short (233 changes, longest link 18.1 um on run 10's placement). The
-cfg_clk flops close the last chain behind one lockup latch, and no chain ends on a synchronizer's first
-stage.
+The floorplan sets the insertion. The farthest flops stand about 334 um of Manhattan wire from the pin (67.7
+um along the south edge, to the north-west corner), and a buffered clock wire costs about 0.7 ps per um at
+SS on the global-route estimate. The stages of one DFT path in a trial of the tree on release 1.0's
+placement read as follows (global routes, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Net
+     - Delay (ps)
+   * - Trunk, two stages
+     - BUFx12
+     - 86 um each
+     - 93
+   * - Root
+     - BUFx16f
+     - four arms of about 65 um
+     - 65
+   * - Level 3
+     - BUFx12
+     - four arms of about 35 um
+     - 76
+   * - Level 2
+     - BUFx8
+     - four arms of about 17 um
+     - 50
+   * - Level 1
+     - BUFx12
+     - about ten leaf drivers within 10 um
+     - 47
+   * - Leaf driver
+     - ICGx4
+     - 24 flops within 24 um
+     - 50
+
+That path arrives at 382 ps, and the leaf drivers spread from 356 to 436 ps before balancing. The same
+estimate reads release 1.0's tree at 588 ps where sign-off read 500 ps, so the estimate is about 15 %
+above the extracted wires, and the planned tree comes to about 350 ps at sign-off.
+
+Branches are evened out on global routes. A branch is the registers of one leaf driver, or an SRAM. Every
+branch more than 12 ps before the branch at the 90th percentile of the means gets buffers in front of its
+leaf driver, in rounds. Each SRAM keeps a lead of 60 ps on that target, and each branch with registers that
+take a data input port keeps 25 ps. Inputs are timed from the mean arrival with no minimum delay, so an
+input register clocked at the target would take hold buffers on every bit (2,370 hold buffers at D pins in
+a trial without the lead).
+
+Scan uses 16 chains balanced within one flop, stitched after global placement. Each chain runs out from its
+own pair of pins on the south edge and back, so its first and last flops lie near ``scan_in[k]`` and
+``scan_out[k]``. The flops within 50 um of the edge go to the chain whose pins are nearest in x, and the rest
+are cut into 16 regions by halving the chains four times along walks around a spanning tree of 4 um cells
+that start on the edge between the two halves. Each chain is then shortened by 2-opt and by moving runs of
+one clock branch together, with a change of branch costing as much as 30 um of wire. The cfg_clk flops close
+chain 15 behind one lockup latch, and no chain ends on a synchronizer's first stage. The port links are then
+at most about 21 um (limit 60 um in check-targets), so the flow repairs hold at ``scan_in`` with no margin of
+its own. Chains 0 to 9 take the DFT zone in strips. That zone holds no flops between y = 30 and 88 um, so
+each of them crosses the gap twice in a link of about 60 um.
 
 Floorplan
 ---------
@@ -167,8 +213,15 @@ then beam k (128 pins). Pins sit on track multiples, M4 every 6th track (0.288 u
 pins per um, so the eight bands need about 179 um. A lane's band starts in its SRAM row, and a band whose
 beam has no lane follows the band before it. At six lanes the bands come out packed against the top of
 the SRAM stack (band 0 from y = 89.6 um to band 7 at 268.8 um), and the head of tags and ``rpt_data``
-sits at the south end (2.3 to 18.2 um). The register port, clocks, resets and scan pins are spread along
-the south edge on M5, clear of its straps.
+sits at the south end (2.3 to 18.2 um).
+
+The south edge carries, west to east, the 16 pairs ``scan_in[k]`` and ``scan_out[k]`` side by side in chain
+order. The pairs of chains 0 to 9 stand at the middles of the DFT strips as release 1.0 placed them (x = 3.2
+to 40.6 um), and those of chains 10 to 15 are spread from x = 47.8 to 77.8 um. No pair stands east of x = 86
+um, where the nearest flops are about 64 um from the edge. Among the pairs the other pins keep their order:
+``scan_en`` and ``rst_n``, then ``clk`` in the free slot nearest the middle of the edge (x = 67.7 um) with
+``cfg_clk`` beside it, then the register port spread over the free slots up to x = 131.6 um. All sit on every
+sixth M5 track between the M5 straps.
 
 From west to east the block has three zones. The DFT zone is bit-sliced by band. The input and output
 registers sit at the pins, and each DFT stage is a column of registers in pin order. A butterfly stage
@@ -221,6 +274,7 @@ Lane count
 Eight lanes were planned, and 6 to 8 are accepted after trial synthesis. Fewer lanes drop the outermost
 beams, beam 4 first and then beam 3. The DFTs and the 512-bit beamspace stream stay whole. The trial
 synthesis at eight lanes gave 76,529 cells (run 01), and a lane is about 6,200 cells, so six lanes come
-nearest 54,000 placed cells. At six lanes the block places at 66,943 cells (run 03). The tree and hold
-repair then add about 12,000 cells, mostly hold buffers on scan and data paths between gated branches of
-the tree, and far fewer at the SRAM inputs than the plan's five buffers per input.
+nearest 54,000 placed cells. The requirements give 54,000 as an estimate. At six lanes, the fewest allowed,
+the block places at 68,343 cells (own count, no taps or fill; run 13, the rebuild of release 1.0), and that
+is the planned size. Release 1.0's tree and hold repair then added about 10,000 cells, mostly hold buffers
+on scan and data paths between gated branches of a tree whose branches spread over 150 ps.

@@ -59,21 +59,62 @@ proc longer_axis {items} {
 }
 
 # Register groups
-# A set is cut at count medians along its longer side into as many groups of at most CAP as its count asks
-# for, so that the groups come out nearly full, and a group wider than SPAN um is cut again.
-proc cut_groups {items cap span} {
-  set count [llength $items]
-  lassign [spread $items] x0 y0 x1 y1
-  set groups [expr {($count + $cap - 1) / $cap}]
-  if {$groups == 1 && ($count == 1 || max($x1 - $x0, $y1 - $y0) <= $span * $::dbu)} {
-    return [list $items]
+# The registers of one gate, or the ungated ones, are taken in scan chain order and cut into groups of at
+# most CAP flops within SPAN um. A run of the chain that stays in one group shifts within one leaf driver,
+# so its links need no hold repair. A trial that cut groups at count medians instead put 1,967 scan links
+# between leaf drivers, 1,499 of them between copies of one gate.
+proc chain_order {} {
+  set next {}
+  set has_previous {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net eq "NULL"} continue
+    set driver [net_driver $scan_net]
+    while {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [is_register [$driver getMaster]]} {
+      dict set next [$driver getName] $inst
+      dict set has_previous [$inst getName] 1
+    }
   }
-  set groups [expr {max(2, $groups)}]
-  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $items]
-  set first [expr {max(1, round(double($count) * ($groups / 2) / $groups))}]
-  concat [cut_groups [lrange $sorted 0 [expr {$first - 1}]] $cap $span] \
-    [cut_groups [lrange $sorted $first end] $cap $span]
+  set order {}
+  set position 0
+  foreach inst [$::block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $has_previous [$inst getName]]} continue
+    while {1} {
+      dict set order [$inst getName] [incr position]
+      if {![dict exists $next [$inst getName]]} break
+      set inst [dict get $next [$inst getName]]
+    }
+  }
+  return $order
+}
+
+proc cut_groups {items cap span} {
+  set sorted {}
+  foreach item $items {
+    set name [[[lindex $item 2] getInst] getName]
+    lappend sorted [list [expr {[dict exists $::chain_position $name] ? [dict get $::chain_position $name] : 0}] $item]
+  }
+  set groups {}
+  set group {}
+  foreach entry [lsort -integer -index 0 $sorted] {
+    set item [lindex $entry 1]
+    if {[llength $group]} {
+      lassign [spread [concat $group [list $item]]] x0 y0 x1 y1
+      if {[llength $group] >= $cap || max($x1 - $x0, $y1 - $y0) > $span * $::dbu} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
 }
 
 # Driver sizes
@@ -336,6 +377,7 @@ proc resize_driver {net} {
   }
 }
 
+set chain_position [chain_order]
 set tree_count 0
 foreach {clock port} {clk clk cfg_clk cfg_clk} {
   lassign [build_leaves $clock $port] leaves srams
@@ -381,15 +423,16 @@ foreach clock {clk cfg_clk} {
 # A branch is the registers of one leaf driver, or an SRAM. The branches come out of the tree nearly equal,
 # and what global routing shows of the rest is evened out by buffers in front of each early branch's leaf
 # driver, in rounds, up to the branch at percentile CLOCK_BALANCE_PERCENTILE of the first round's means.
+# The SRAMs hang high enough in the tree to be early, and are padded down to their lead.
 # Each SRAM keeps a lead of CLOCK_SRAM_LEAD ps on that target, and each branch with registers that take a
 # data input port one of CLOCK_PORT_LEAD ps. Input ports are timed from the mean clock arrival with no
 # minimum delay, so in a trial without that lead the hold repair put 2,370 buffers in front of D pins, most
 # of them on the sample inputs.
+# A BUFx4 in front of a leaf driver adds about 30 ps at SS on global routes, so a branch gets one buffer per
+# 30 ps that it is early, rounded, and none when it is less than 15 ps early.
 set balance_cell BUFx4_ASAP7_75t_L
-set balance_tolerance 12.0
+set balance_step 30.0
 set balance_rounds 4
-set balance_step 25.0
-set balance_first_extra 13.0
 
 proc leaf_input {clock_pin} {
   set net [get_nets -quiet -of_objects $clock_pin]
@@ -496,12 +539,12 @@ proc balance_branches {clock} {
     set late {}
     dict for {key mean} $means {
       set shortfall [expr {$target - [dict get $lead_of $key] - $mean}]
-      if {$shortfall > $::balance_tolerance} {
+      if {round($shortfall / $::balance_step) > 0} {
         lappend late $key $shortfall
       }
     }
     if {![llength $late] || $round == $::balance_rounds} {
-      puts "clock tree: $clock: [expr {[llength $late] / 2}] branches left more than $::balance_tolerance ps early"
+      puts "clock tree: $clock: [expr {[llength $late] / 2}] branches left more than half a step early"
       break
     }
     # The buffers go in on the placement estimate, since insert_buffer refuses to edit under global-route
@@ -509,7 +552,7 @@ proc balance_branches {clock} {
     estimate_parasitics -placement
     global_route -start_incremental
     foreach {key shortfall} $late {
-      set count [expr {max(1, int(($shortfall - $::balance_first_extra) / $::balance_step + 0.5))}]
+      set count [expr {round($shortfall / $::balance_step)}]
       set pin [dict get $pin_of $key]
       set iterm [sta::sta_to_db_pin $pin]
       set box [$iterm getBBox]
@@ -541,8 +584,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# Setup first, then hold with the kit's hold cells. The platform's dont-use list takes every cell with a
+# fractional drive, and with it HB1xp67 to HB4xp67, so the hold repair would pad each path with BUFx2
+# cells of about 12 ps at FF: in a trial of this stage, five of them on every sample input bit.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells */HB*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -76,9 +76,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # registers keep a lead of CLOCK_PORT_LEAD ps.
 export CLOCK_LEAF_FLOPS = 24
 export CLOCK_LEAF_SPAN = 24
-export CLOCK_NODE_FANOUT = 10
+export CLOCK_NODE_FANOUT = 12
 export CLOCK_TRUNK_STEP = 90
-export CLOCK_SRAM_LEVEL = 2
+export CLOCK_SRAM_LEVEL = 3
 export CLOCK_SRAM_LEAD = 60
 export CLOCK_PORT_LEAD = 25
 export CLOCK_BALANCE_PERCENTILE = 90

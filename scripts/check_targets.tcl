@@ -62,7 +62,8 @@ proc clock_figures {corner} {
     set limit [expr {0.1 * $period}]
     set latencies {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
       lappend latencies [get_property $pin arrival_max_rise]
     }
     if {[llength $latencies] == 0} {
@@ -88,6 +89,12 @@ proc clock_figures {corner} {
       append figure [format ", SRAMs %.0f to %.0f ps" [lindex $sram 0] [lindex $sram end]]
     }
     result [expr {$skew <= $limit ? "PASS" : "FAIL"}] "clock $clock $corner" $figure
+
+    # The mean insertion of clk at SS sets the on-chip variation that every path between branches pays.
+    if {$clock eq "clk" && $corner eq "slow"} {
+      result [expr {$mean <= 350.0 ? "PASS" : "FAIL"}] "clock clk insertion" \
+        [format "mean %.0f ps over %d flops at SS, limit 350 ps" $mean [llength $latencies]]
+    }
   }
 }
 
@@ -150,6 +157,31 @@ proc run_checks {} {
   set share [expr {100.0 * $slvt / $cells}]
   result [expr {$share <= 25.0 ? "PASS" : "FAIL"}] "SLVT share" \
     [format "%.1f %% (%d of %d cells), limit 25 %%" $share $slvt $cells]
+
+  # Cells added after placement
+  # Hold buffers are the repair's hold cells (named hold, or HB cells), and tree cells every buffer, dummy
+  # load and clock gate copy that a tree step added. The limits hold for the routed block.
+  set hold 0
+  set tree 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[string match hold* $name] || [string match HB* [$master getName]]} {
+      incr hold
+    } elseif {[regexp {^(clktree|clktrunk|clkleaf|clksram|clkbal|clkbuf|clkload|delaybuf)_} $name] ||
+        ([string match ICG* [$master getName]] && [regexp {_leaf_\d+$} $name])} {
+      incr tree
+    }
+  }
+  foreach {target figure limit} [list "cells" $cells 73500 "hold buffers" $hold 3000 "tree cells" $tree 1800] {
+    set text [format "%d, limit %d" $figure $limit]
+    if {$stage ne "route"} {
+      result "N/A" $target "$text, judged on the routed block"
+    } else {
+      result [expr {$figure <= $limit ? "PASS" : "FAIL"}] $target $text
+    }
+  }
 
   # Scan chains
   # 16 chains whose lengths differ by one flop at most, and every scan flop of the database in one of them.
@@ -347,7 +379,7 @@ proc run_checks {} {
       }
     }
     close $log_file
-    if {[llength $lines] != 2} {
+    if {[llength $lines] != ($corner eq "slow" ? 3 : 2)} {
       result "FAIL" "clock $corner" "[llength $lines] result lines, see $log"
       continue
     }

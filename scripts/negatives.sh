@@ -9,6 +9,9 @@
 #   check-targets    the scan definition with chain 15 left out
 #   scan port links  the scan definition with the first flop of chain 0 swapped with its middle one, which
 #                    lies at the far end of the chain (check-targets)
+#   cell targets     a copy of the final database with 3,100 more hold buffers, 1,900 more balancing
+#                    buffers and 12 buffers in series at the clk port (check-targets: cells, hold buffers,
+#                    tree cells and clk insertion)
 #   check-floorplan  a copy of the globally placed database with the first SRAM moved 5 um east
 #   check-views      the views with the LEF shapes of the first two M4 pins of the west edge swapped
 # The script passes only if every check fails on its bad input, and says which did not.
@@ -111,7 +114,45 @@ foreach inst [\$block getInsts] {
 }
 write_db $work/moved_sram.odb
 EOF
-for script in moved_register moved_sram; do
+cat > "$work/padded.tcl" << EOF
+read_db $database
+set block [ord::get_db_block]
+set core [\$block getCoreArea]
+set x [\$core xMin]
+set y [\$core yMin]
+proc add {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster \$master] \$name]
+  \$inst setLocation \$x \$y
+  \$inst setPlacementStatus PLACED
+  return \$inst
+}
+for {set index 0} {\$index < 3100} {incr index} {
+  add BUFx2_ASAP7_75t_R holdpad_\$index \$x \$y
+}
+for {set index 0} {\$index < 1900} {incr index} {
+  add BUFx4_ASAP7_75t_L clkbal_pad_\$index \$x \$y
+}
+set port_net [[\$block findBTerm clk] getNet]
+set loads [\$port_net getITerms]
+set source \$port_net
+for {set index 0} {\$index < 12} {incr index} {
+  set buffer [add BUFx4_ASAP7_75t_L clkpad_\$index \$x \$y]
+  set net [odb::dbNet_create \$block clkpad_net_\$index]
+  \$net setSigType CLOCK
+  [\$buffer findITerm A] connect \$source
+  [\$buffer findITerm Y] connect \$net
+  set source \$net
+}
+foreach iterm \$loads {
+  \$iterm disconnect
+  \$iterm connect \$source
+}
+global_connect
+puts "negatives: padded the database with hold, balancing and clock port buffers"
+write_db $work/padded.odb
+EOF
+cp "$definition" "$work/padded_chains.txt"
+for script in moved_register moved_sram padded; do
   timeout 600 openroad -no_init -no_splash -exit "$work/$script.tcl" >> "$work/bad_databases.log" 2>&1 \
     || { tail -5 "$work/bad_databases.log"; echo "NEGATIVES FAIL could not write $script.odb"; exit 1; }
 done
@@ -142,6 +183,16 @@ expect_failure check-targets "^FAIL +scan chains" \
   make --no-print-directory check-targets TARGETS_DB="$database" TARGETS_CHAINS="$work/fifteen_chains.txt"
 expect_failure scan-port-links "^FAIL +scan port links" \
   make --no-print-directory check-targets TARGETS_DB="$database" TARGETS_CHAINS="$work/far_head_chains.txt"
+expect_failure cell-targets "^FAIL +cells " \
+  make --no-print-directory check-targets TARGETS_DB="$work/padded.odb" TARGETS_CHAINS="$work/padded_chains.txt"
+for pattern in "^FAIL +hold buffers" "^FAIL +tree cells" "^FAIL +clock clk insertion"; do
+  if grep -qE "$pattern" "$work/cell-targets.log"; then
+    grep -E "$pattern" "$work/cell-targets.log" | head -1 | cut -c1-160 | sed 's/^/    /'
+  else
+    echo "NEGATIVES: cell-targets did not say '$pattern'"
+    missed+=("cell-targets")
+  fi
+done
 expect_failure check-floorplan "FLOORPLAN CHECK FAILED" \
   make --no-print-directory check-floorplan FLOORPLAN_CHECK_DB="$work/moved_sram.odb"
 expect_failure check-views "FAULT LEF: along the west edge" python3 scripts/check_views.py "$work/views"

@@ -7,6 +7,15 @@ synth = "build/pinega_bsu/results/asap7/pinega_bsu/base/1_2_yosys.v"
 odb = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.odb"
 gds = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.gds"
 
+# Release 1.1 goals: area and power recovered in the clock tree and the hold repair
+[[goal]]
+figure = "cell_area_um2"
+max = 10800
+
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
 [[macro]]
 name = "fakeram_256x128"
 
