@@ -115,3 +115,54 @@ Second review
        crossing address, write flag and data are held in flops without reset that change only for a new
        request.
      - ``reset_config`` (the SHIFT write cut in each phase must leave 7 or 8)
+
+Review of the clock tree and scan plan
+--------------------------------------
+
+Release 1.1 replaced the platform's tree builder by a tree of our own and ran each scan chain out and back
+from its own pair of pins. The changed plan was read against the requirements before run 14, with the
+cases worked on trial trees of the new stage on release 1.0's placement (global routes, one corner per
+session). Rows are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Shift mode with ``scan_en`` held at 1 on the port. The case reaches every clock gate's test enable,
+       and OpenSTA then passes no clock through the gates: 10,323 of 11,327 register clock pins had no
+       arrival in shift, in release 1.0's tree as well as in the new one, and a chain that ends on a
+       gated flop left its ``scan_out`` untimed in both modes.
+     - high
+     - shift.sdc puts the case on the scan flops' SE pins. Every clock pin of release 1.0's tree then has
+       an arrival in shift.
+     - run 14 sign-off (shift timing)
+   * - Scan links between leaf drivers. Stitching counted a clock gate as one branch, while the tree gives
+       every 24 flops their own leaf driver: 1,967 links ran between leaf drivers, 1,499 of them between
+       copies of one gate, which differed by up to 35 ps after balancing.
+     - medium
+     - Leaf groups are cut along the scan chains, so a run of a chain stays on one leaf driver.
+     - run 14 tree stage (hold buffers on scan links)
+   * - SRAM clock lead. Hung on the nearest second-level net, 47 to 83 um away, the SRAMs led their lane
+       registers by only 4 to 44 ps at FF, and SRAM input hold came to +2.3 ps against the flow's 10 ps.
+     - medium
+     - The SRAMs hang on the third level, early enough, and the balancing pads them down to a 60 ps lead.
+     - run 14 tree stage (SRAM arrivals)
+   * - Balancing steps. A BUFx4 adds about 30 ps, the rule assumed 38 ps with a 12 ps tolerance, so a
+       branch 13 ps early ended 17 ps late.
+     - low
+     - One buffer per 30 ps early, rounded.
+     - run 14 tree stage (balancing rounds)
+   * - Tree buffers whose centre falls on an SRAM are legalized 18 to 22 um away into the channels, so
+       their arms are no longer equal.
+     - low
+     - Not changed. Balancing evens out what this costs.
+     - listed in the README
+   * - The tree stage's hold repair stuck for 2,100 iterations on the 300 um scan_in[15] link of release
+       1.0's chains.
+     - low
+     - The new chains start at most 21 um from their pins.
+     - run 14 tree stage

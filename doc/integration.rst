@@ -160,10 +160,12 @@ end.
      - 246.544
      - 268.816
 
-The south edge carries, from west to east, ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``, ``rst_n``,
-``clk``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0:7]``, ``cfg_wdata[0:31]``,
-``cfg_ack``, ``cfg_rdata[0:31]`` and ``scan_out[0]`` to ``scan_out[15]``, spread evenly from x = 3.2 to
-131.3 um (runs 06 and 11).
+The south edge carries the 16 scan pairs, ``scan_in[k]`` just west of ``scan_out[k]``, in chain order from
+x = 3.2 um (chain 0) to 77.8 um (chain 15). Each chain starts and ends near its pair. Among the pairs stand
+``scan_en`` and ``rst_n``, then ``clk`` at x = 67.7 um with ``cfg_clk`` beside it. The register port follows,
+partly between the last two pairs: ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0:7]``,
+``cfg_wdata[0:31]``, ``cfg_ack`` and ``cfg_rdata[0:31]``, spread over the free slots up to x = 131.6 um
+(run 14). views/pin_order.tsv gives every position.
 
 Power
 -----
