@@ -56,6 +56,13 @@ foreach inst [$block getInsts] {
 # flops sized up by the repair overlapped theirs in the first trial); longer wires get buffers. Nor does
 # setup repair swap threshold voltages: the RVT twin of an LVT SDFHx2 is wider on the rows than the
 # footprint says, and two such swaps overlapped their neighbours in the second trial.
+# The stage takes the platform's dont-use list as every other stage does. Without one, release 1.0's hold
+# repair took HB4xp67, the kit's slowest hold cell (about 109 ps at SS), for every fix, and one that the
+# in_valid trunk needed for a few ps cost it 25 ps of setup at sign-off.
+if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
+  error "eco: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
 set ::env(MATCH_CELL_FOOTPRINT) 1
