@@ -9,11 +9,6 @@ erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Constraints against the built tree, as after the tree (flow/clock_tree.tcl)
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Parasitics of the routed wires, read for each corner: one read for all corners left the fast corner's
 # hold a few ps off. The database is extracted in an OpenROAD session of its own. Extraction rewrites every
 # wire in its database as one ordered path and drops the router's patches, and the router reads such paths
@@ -34,6 +29,16 @@ proc read_extracted {odb name} {
   }
 }
 read_extracted $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
+
+# Constraints against the built tree, as after the tree (flow/clock_tree.tcl)
+# They are read after the parasitics, because at_mean_arrival picks the reference register of every port
+# budget on the timing of the moment. Read before them, on wires without parasitics, release 1.0 counted
+# the ports from u_selector.square_mag_diff[3], which on the extracted wires is 10.4 ps ahead of the mean
+# at FF and 17.3 ps at SS: in_valid's hold read +8.6 ps here and +18.7 ps at sign-off, so the repair
+# buffered it, and its setup read 17.8 ps better than sign-off's.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc eco_report {when} {
   puts "eco $when:"
@@ -69,7 +74,10 @@ set ::env(MATCH_CELL_FOOTPRINT) 1
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -skip_vt_swap \
   -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+# Hold buffers keep the setup margin too: with none, release 1.0's took the in_valid clock-gate enables to
+# 0.0 ps of setup before the whole-block route.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -match_cell_footprint -verbose
 
 # Changed cells
 set changed {}
