@@ -9,7 +9,7 @@ LANES := 6
 
 .DEFAULT_GOAL := test
 PHONY_OWN = negatives
-.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture
+.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -60,6 +60,16 @@ check-slices: $(FLOW_RESULTS)/6_final.odb
 # Each own check once on a bad input, made from the final database and the hand-off views (scripts/negatives.sh)
 negatives: $(FLOW_RESULTS)/6_final.odb
 	scripts/negatives.sh $(FLOW_RESULTS)/6_final.odb $(HANDOFF_DIR)
+
+# Cells added by each stage, hold buffers by endpoint class and clk insertion by branch
+BREAKDOWN_FROM ?= $(FLOW_RESULTS)
+BREAKDOWN_STAGES ?= place=3_place tree=4_cts grt=5_1_grt route=5_3_fillcell eco=5_4_eco swap=5_route final=6_final
+BREAKDOWN_REPORT ?= $(FLOW_WORK)/clock_breakdown.txt
+BREAKDOWN_RUN ?= $(BREAKDOWN_FROM) at commit $(shell git rev-parse --short HEAD)
+clock-breakdown:
+	BREAKDOWN_DBS='$(foreach stage,$(BREAKDOWN_STAGES),$(subst =,=$(BREAKDOWN_FROM)/,$(stage)).odb)' \
+	  BREAKDOWN_REPORT=$(BREAKDOWN_REPORT) BREAKDOWN_WORK=$(FLOW_WORK)/clock_breakdown BREAKDOWN_RUN='$(BREAKDOWN_RUN)' \
+	  timeout 7200 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_breakdown.tcl RUN_LOG_NAME_STEM=7_clock_breakdown
 
 # Layout picture for the README
 PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb

@@ -252,12 +252,19 @@ After detailed routing the routed-block ECO extracts the block, repairs what the
 (hold 10 ps and setup 5 ps above zero, design rules with 10 % margin), and routes the whole block again on
 its guides. In run 11 it took hold from -4.4 ps to +8.7 ps with 216 new or resized cells.
 
-The whole-block route moves every path by a few ps, and in run 12 it left setup at -25.1 ps at sign-off
-on the in_valid input, where the ECO's hold repair had put a 109 ps hold cell. A last stage (flow/eco_swap.tcl)
-then swaps cells on the failing setup paths for their faster threshold-voltage twins, whose layouts differ
-only in the threshold-voltage layers, so that no wire moves. It times one corner and one mode per session,
-as sign-off does, and refuses a swap that takes a cell's hold slack below 3 ps in any corner or mode. In
-run 12 it swapped 17 cells and took setup from -25.1 to +16.3 ps at SS in its own timing.
+Port budgets count from a reference register that ``at_mean_arrival`` picks on the timing of the moment,
+so the ECO reads the constraints only after the extracted parasitics, as sign-off does. In release 1.0 it
+read them before, and its reference register sat 10.4 ps ahead of the mean at FF once the wires were
+annotated. ``in_valid``'s hold then read +8.6 ps in the ECO against +18.7 ps at sign-off, and the repair,
+which had no dont-use list, put a 109 ps HB4xp67 on it and cost 25 ps of setup (run 13). The ECO now takes
+the platform's dont-use list, so its hold fixes are BUFx2 cells of about 12 ps at FF, and its hold repair
+keeps the setup margin.
+
+The whole-block route still moves every path by a few ps. A last stage (flow/eco_swap.tcl) swaps cells on
+failing setup paths for their faster threshold-voltage twins, whose layouts differ only in the
+threshold-voltage layers, so that no wire moves. It times one corner and one mode per session, as sign-off
+does, and refuses a swap that takes a cell's hold slack below 3 ps in any corner or mode. In run 12 it
+swapped 17 cells and took setup from -25.1 to +16.3 ps at SS in its own timing.
 
 Power grid
 ----------
