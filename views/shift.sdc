@@ -26,7 +26,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Scan shift is on in this mode
-set_case_analysis 1 [get_ports scan_en]
+# The case goes on the scan flops' SE pins, not on the scan_en port. From the port it also reached every
+# clock gate's test enable, and OpenSTA then passed no clock through the gates: in release 1.0, 10,323 of
+# the 11,327 register clock pins had no arrival in this mode, and chains that end on a gated flop left
+# their scan_out untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
