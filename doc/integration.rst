@@ -488,8 +488,8 @@ TT against 60, port skew 43.2 ps against 50, IR drop 0.67 %, slew, capacitance, 
 block still misses or leaves unmeasured:
 
 * The figures that rest on the SRAM's typical model are estimates, as said under Kit limits.
-* The scan port links run up to 351 um, from ``scan_in[k]`` to the chain's first flop and from its last
-  flop to ``scan_out[k]``; their hold passes with a 40 ps flow margin, and the chip's scan timing should
-  allow for them.
+* In release 1.0 the scan port links run up to 351 um, and their hold passes with a 40 ps flow margin; the
+  chip's scan timing should allow for them. From run 14 on, each chain starts and ends within 21 um of its
+  pins, and the margin is gone.
 * The block has about 78,000 placed cells, against the 54,000 that the requirements give; six lanes are
   the fewest allowed.

@@ -160,3 +160,21 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 78,363 final, 11,218 final area
+   * - 13 release 1.0 rebuilt (429d63f) and measured by stage, stopped at the ECO
+     - 429d63f
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - 6,427 hold buffers and 3,144 tree cells after placement
+   * - 14 clock tree of our own, scan pairs on the south edge, make signoff
+     - 48760fc, cbcba09, 62e94fe, 0574320 (flow); 559ca99 (sign-off)
+     - sign-off (PASS); own check of clk insertion failed (361 ps, target 350)
+     - +25.8
+     - 0
+     - +8.0
+     - 0
+     - 0 (router), 0 (DRC)
+     - 71,434 final, 10,639 final area

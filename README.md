@@ -10,9 +10,41 @@ flat on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
 
 <img src="runs/layout.png" width="240" alt="Routed Pinega-BSU: DFT green, lanes yellow, ingress and egress cyan, selector red, control magenta">
 
-The picture is the routed block of run 12 (release 1.0): the six SRAMs in two rows at the north-east,
-ingress and egress along the west pins, the bit-sliced DFT and lane columns beside them, and the selector
-and control in the south.
+The picture is the routed block of run 14: the six SRAMs in two rows at the north-east, ingress and egress
+along the west pins, the bit-sliced DFT and lane columns beside them, and the selector and control in the
+south.
+
+## Release 1.1, in progress
+
+Release 1.1 recovers the area and power that release 1.0 spent in its clock tree, its hold repair and its
+scan port links, at the same limits. The flow now builds its own tree (flow/clock_tree.tcl): each group of
+up to 24 flops gets its own copy of its clock gate, and an H-tree drives them from the `clk` pin in the
+middle of the south edge. Each scan chain runs out and back from its own pair of pins. Run 14, a `make
+signoff` in a clone beside the locked limits at 559ca99, ended **SIGNOFF PASS** (29 passed), and every own
+check but one passed: the mean `clk` insertion at SS is 361 ps against the target of 350 ps. So release
+1.1 is not made yet, and release 1.0 stays the release. Its record is runs/14-own-tree-and-scan-pairs.rst,
+and runs/13-release-1.0-measured.rst breaks down what release 1.0 added after placement.
+
+| Figure | Release 1.0 (run 12) | Target | Run 14 |
+| --- | --- | --- | --- |
+| Hold buffers in the final block (own check) | 6,427 after global route (run 13), and the ECO's | at most 3,000 | 1,722 |
+| Tree cells: buffers, balancing buffers, dummy loads, leaf and gate copies (own check) | 3,144 (run 13) | at most 1,800 | 1,376 |
+| Final cells, own count (no taps or fill) | 78,321 | at most 73,500 | 71,392 |
+| Cell area, sign-off `cell_area_um2` | 11,218 um2 | at most 10,800 um2 | 10,639 um2 |
+| `clk` insertion at SS, mean over the flops (own check) | 500 ps | at most 350 ps | **361 ps, missed** |
+| Power on the workload, sign-off `power_mw` | 65.8 mW (clock 7.1) | at most 64.0 mW | 63.0 mW (clock 5.7) |
+| Longest scan port link (own check) | 351 um | at most 60 um | 21.1 um |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the same limits | SIGNOFF PASS, 29 passed |
+| Own clock skew, SS and FF | 83 and 60 ps | at most 100 ps | 66 and 56 ps |
+| Port skew, SS (sign-off) | 43.2 ps | at most 50 ps | 35.0 ps |
+| Setup at SS, hold at FF (sign-off) | +16.3 ps, +5.3 ps | met | +25.8 ps, +8.0 ps |
+| Clock-pin slew at TT (sign-off) | 35.2 ps | at most 60 ps | 57.0 ps |
+| IR drop, worst rail (sign-off) | 0.67 % | at most 2 % | 0.86 % (6.0 mV) |
+
+The insertion target was missed at the first attempt. The tree itself reads 400 ps on global routes (361
+ps extracted after balancing), and the balancing pads the earlier half of the 675 leaf drivers up to the
+90th percentile of the branch means with 677 BUFx4. Release 1.0 can be rebuilt from its commit 5c8e268 with
+`make signoff` in a clean checkout, as doc/release.rst says.
 
 ## Release 1.0
 
@@ -29,7 +61,7 @@ faults and record not applicable), and every own check passed. The release run o
 **SIGNOFF PASS** (30 passed, its record item among them). Setup (+16.3 ps), hold (+5.3 ps), slew,
 capacitance, clock-pin slew (35.2 ps at TT), port skew, IR drop, DRC, LVS, equivalence and the bench pass.
 The hand-off views are built by `make handoff`, and their text views are committed in views/, equal to the
-ones that run 12 built. The commits after 5c8e268 add only the records of run 12 and these documents.
+ones that run 12 built. The commits after 5c8e268 carry the records of run 12 and the work towards release 1.1 above.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -66,28 +98,36 @@ a review or a failing test.
 ## Own checks
 
 `signoff` is the sign-off and measures what it measures; these short scripts cover only what it does not.
-Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 12; run 11
-added the view check, and all six refused theirs).
+Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 14; run 11
+added the view check and run 14 the cell and insertion targets, and every check refused its bad input).
 
 | Check | What it holds | Make target |
 | --- | --- | --- |
 | scripts/scan_shift.sh | a shift simulation (Verilator, cells from Liberty) of the final netlist through all 16 chains of the scan definition | `scan-shift` |
 | scripts/reset_x.sh | a four-state run (Icarus) in which no control output is unknown once both resets have acted | `reset-x` |
-| scripts/check_targets.tcl | utilization against 54 %, the 2:1 outline with the long edge west, SLVT share at most 25 % of cells, clock skew (own limit: 10 % of the period) and insertion delay, the 16 chains' lengths | `check-targets` |
+| scripts/check_targets.tcl | utilization against 54 %, the 2:1 outline with the long edge west, SLVT share at most 25 % of cells, clock skew (own limit: 10 % of the period), mean clk insertion at SS at most 350 ps, the 16 chains' lengths and their port links (at most 60 um), and on the routed block at most 73,500 cells, 3,000 hold buffers and 1,800 tree cells | `check-targets` |
 | scripts/check_slices.tcl | exit criterion 2: every scripted register in its band and order after routing, with the slices rebuilt from the netlist | `check-slices` |
 | scripts/check_floorplan.tcl | macros, pins, keep-outs and rows of the globally placed database, in CI | `check-floorplan` |
 | scripts/check_views.py | the LEF, Liberty per corner, netlist and pin order name the same pins with the same directions, and the pins follow the order rule on their edges and layers | `handoff` |
 | scripts/negatives.sh | each check above on a bad input made from the final database or the views | `negatives` |
+| scripts/clock_breakdown.tcl | cells added by each stage, hold buffers by endpoint class and clk insertion by branch (a report, not a pass or fail) | `clock-breakdown` |
 
 ## Open items
 
-- Six lanes end at about 78,000 cells, against the 54,000 of the requirements. Six is the fewest lanes
-  allowed.
-- The scan_in and scan_out links are up to 351 um long, since the chains are cut from one loop wherever
-  the balance puts the cuts; their hold passes with a 40 ps flow margin.
-- In run 12 the routed-block ECO's hold repair put a 109 ps hold cell on the in_valid input, whose hold
-  sign-off reads at +63.5 ps at FF; the threshold-voltage swap stage mended the setup that it cost, and
-  the cause in the ECO's repair was not found.
+- The mean `clk` insertion at SS is 361 ps in run 14, against the target of 350 ps (check-targets fails on
+  it). Balancing pads half of the leaf drivers up to the 90th percentile of the branch means; a lower
+  target or a tree with fewer early branches is the next attempt.
+- The clock-pin slew at TT is 57.0 ps in run 14, against sign-off's 60 ps (35.2 ps in release 1.0).
+- At six lanes, the fewest allowed, the block places at 68,343 cells (run 13), against the estimate of
+  about 54,000 in the requirements; that is the planned size (doc/plan.rst, Lane count).
+- Every `in_data` bit still takes one hold cell (565 on the inputs in run 14). The sample registers' branches
+  are clocked ahead of the mean at SS but behind it at FF, since their wires are longer than most.
+- Scan chains 0 to 9 cross the DFT zone's empty band between y = 30 and 88 um twice, in links of about 60
+  um (longest link 70.5 um, 39 links over 20 um on a placement of this flow).
+- Tree buffers whose centre falls on an SRAM are legalized 18 to 22 um away into the channels.
+- Release 1.0's ECO and swap stages and its power on the workload were not measured again in run 13: the
+  rebuild was stopped at its ECO for memory, and its second start was stopped by the kernel while
+  run 14's sign-off ran.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
   reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
 - The interface specification gives about 10 cfg_clk cycles for a register access, and the RTL acknowledges
