@@ -119,10 +119,10 @@ Second review
 Review of the clock tree and scan plan
 --------------------------------------
 
-Release 1.1 replaced the platform's tree builder by a tree of our own and ran each scan chain out and back
-from its own pair of pins. The changed plan was read against the requirements before run 14, with the
-cases worked on trial trees of the new stage on release 1.0's placement (global routes, one corner per
-session). Rows are the faults it showed.
+The work towards release 1.1 replaced the platform's tree builder by a tree of our own and ran each scan
+chain out and back from its own pair of pins. The changed plan was read against the requirements before
+run 14's tree stage, with the cases worked on trial trees of the new stage on release 1.0's placement
+(global routes, one corner per session). Rows are the faults it showed.
 
 .. list-table::
    :header-rows: 1
