@@ -202,10 +202,25 @@ So run 14 is signed off but is not release 1.1, and no release run was made on i
 TT, 57.0 ps against 60, has less room than release 1.0's: the leaf drivers are clock gate copies of up to
 24 flops, where the tree builder's leaf buffers had less load.
 
+A trial for the next attempt
+----------------------------
+
+The tree stage alone was run again on run 14's placement with CLOCK_BALANCE_PERCENTILE = 60, in a scratch
+folder (not routed, not committed as a setting)::
+
+    clock tree: clk balancing round 1: 646 register branches, means 358.2 / 394.1 / 445.5 ps, target 396.5 ps
+    clock tree: clk balancing round 4: 646 register branches, means 376.9 / 396.4 / 445.5 ps, target 396.5 ps
+    clock tree: clk: 112 balancing buffers
+
+Against run 14's tree stage the target falls by 23 ps on global routes and the balancing buffers from 677
+to 112, while the tree stage's hold cells rise from 1,430 to 1,631 (setup +29.3 ps, hold +0.5 ps). If the
+extracted mean falls as far, it comes to about 340 ps. Skew, port skew and hold after routing were not
+measured.
+
 Open
 ----
 
 * The mean clk insertion (361 ps at SS against 350). The next attempt balances to a lower point of the
-  branch means or lifts fewer branches.
+  branch means (the trial above).
 * One hold cell on every ``in_data`` bit, from the sample registers' late arrival at FF.
 * Release 1.0's ECO and swap stages were not measured again (run 13).
