@@ -73,7 +73,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 # to CLOCK_NODE_FANOUT per buffer, fed from the port by a trunk repeated every CLOCK_TRUNK_STEP um. The SRAMs
 # hang on tree level CLOCK_SRAM_LEVEL and keep a lead of CLOCK_SRAM_LEAD ps in the balancing, which pads
 # early branches up to the branch at CLOCK_BALANCE_PERCENTILE of the means. Branches with input port
-# registers keep a lead of CLOCK_PORT_LEAD ps.
+# registers keep a lead of CLOCK_PORT_LEAD ps. At the 90th percentile (run 14) 677 balancing buffers padded
+# half of the 675 leaf drivers and the mean clk insertion ended at 361 ps extracted, against 350. At the 60th
+# the tree-stage trial on run 14's placement placed 112 balancing buffers, with the balance point 23 ps lower.
 export CLOCK_LEAF_FLOPS = 24
 export CLOCK_LEAF_SPAN = 24
 export CLOCK_NODE_FANOUT = 12
@@ -81,7 +83,7 @@ export CLOCK_TRUNK_STEP = 90
 export CLOCK_SRAM_LEVEL = 3
 export CLOCK_SRAM_LEAD = 60
 export CLOCK_PORT_LEAD = 25
-export CLOCK_BALANCE_PERCENTILE = 90
+export CLOCK_BALANCE_PERCENTILE = 60
 
 # Hold is repaired at the fast corner from the tree on, 10 ps above zero. Every ps of margin costs hold
 # buffers on the scan chains: on the first tree 1,900 endpoints were below 0 ps, 3,500 below 10 ps and 9,900
