@@ -9,7 +9,7 @@ LANES := 6
 
 .DEFAULT_GOAL := test
 PHONY_OWN = negatives
-.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown
+.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown power-groups
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -71,6 +71,15 @@ clock-breakdown:
 	  BREAKDOWN_REPORT=$(BREAKDOWN_REPORT) BREAKDOWN_WORK=$(FLOW_WORK)/clock_breakdown BREAKDOWN_RUN='$(BREAKDOWN_RUN)' \
 	  timeout 7200 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_breakdown.tcl RUN_LOG_NAME_STEM=7_clock_breakdown
 
+# Power on the workload by cause (SRAMs, registers, clock gates, tree cells, hold buffers), from the
+# per-instance table of the last full sign-off run
+POWER_GROUPS_FROM ?= build/signoff/pinega_bsu
+power-groups:
+	@mkdir -p $(FLOW_WORK); status=0; \
+	python3 scripts/power_groups.py $(POWER_GROUPS_FROM)/power/instances.tsv $(POWER_GROUPS_FROM)/report.json \
+	  $(SIGNOFF_CONFIG) "$(POWER_GROUPS_FROM) at commit $(shell git rev-parse --short HEAD)" \
+	  > $(FLOW_WORK)/power_groups.txt || status=1; cat $(FLOW_WORK)/power_groups.txt; exit $$status
+
 # Layout picture for the README
 PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 picture:
@@ -85,7 +94,7 @@ signoff: finish
 	$(MAKE) power-sources-check || status=1; \
 	if $(MAKE) handoff; then echo "make signoff: handoff passed"; else echo "make signoff: handoff FAILED"; status=1; fi; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pinega_bsu -j $(SIGNOFF_CORES) || status=1; \
-	for check in scan-shift check-slices check-targets reset-x negatives; do \
+	for check in power-groups scan-shift check-slices check-targets reset-x negatives; do \
 	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status

@@ -14,6 +14,8 @@
 #                    tree cells and clk insertion)
 #   check-floorplan  a copy of the globally placed database with the first SRAM moved 5 um east
 #   check-views      the views with the LEF shapes of the first two M4 pins of the west edge swapped
+#   power-groups     a sign-off power table of three instances whose second line has a power that is not a
+#                    number, beside a report of 1 mW (not a check with a limit, but it must refuse the table)
 # The script passes only if every check fails on its bad input, and says which did not.
 set -uo pipefail
 
@@ -196,6 +198,13 @@ done
 expect_failure check-floorplan "FLOORPLAN CHECK FAILED" \
   make --no-print-directory check-floorplan FLOORPLAN_CHECK_DB="$work/moved_sram.odb"
 expect_failure check-views "FAULT LEF: along the west edge" python3 scripts/check_views.py "$work/views"
+printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > "$work/bad_power.tsv"
+printf 'u_a\tINVx2_ASAP7_75t_R\t1e-4\t1e-4\t1e-6\t2.01e-4\n' >> "$work/bad_power.tsv"
+printf 'hold1\tBUFx2_ASAP7_75t_R\t1e-4\tn/a\t1e-6\t1e-4\n' >> "$work/bad_power.tsv"
+printf 'u_b\tINVx2_ASAP7_75t_R\t1e-4\t1e-4\t1e-6\t2.01e-4\n' >> "$work/bad_power.tsv"
+echo '{"figures": {"power_mw": 1.0}}' > "$work/bad_power.json"
+expect_failure power-groups "POWER-GROUPS FAIL .*bad_power.tsv:3: a power that is not a number" \
+  python3 scripts/power_groups.py "$work/bad_power.tsv" "$work/bad_power.json" signoff/pinega_bsu.toml
 
 if [ ${#missed[@]} -gt 0 ]; then
   echo "NEGATIVES FAIL not refused: ${missed[*]}"

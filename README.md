@@ -111,6 +111,7 @@ added the view check and run 14 the cell and insertion targets, and every check 
 | scripts/check_views.py | the LEF, Liberty per corner, netlist and pin order name the same pins with the same directions, and the pins follow the order rule on their edges and layers | `handoff` |
 | scripts/negatives.sh | each check above on a bad input made from the final database or the views | `negatives` |
 | scripts/clock_breakdown.tcl | cells added by each stage, hold buffers by endpoint class and clk insertion by branch (a report, not a pass or fail) | `clock-breakdown` |
+| scripts/power_groups.py | sign-off's per-instance power on the workload grouped by cause: SRAMs, registers, clock gates, tree cells, hold buffers, repair buffers, other logic; its sum must equal sign-off's power_mw (a report, not a pass or fail; it refuses a table that it cannot read) | `power-groups` |
 
 ## Open items
 
@@ -166,7 +167,7 @@ The ASAP7 views are read from the platform at run time and never copied into the
 | `make -f tb/bench.mk bench` | all bench runs in Verilator |
 | `make vectors` | regenerates tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow, one stage at a time, each saving its database under build/pinega_bsu |
-| `make signoff` | the flow to GDS (routed-block ECO and threshold-voltage swap included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then each own check: scan-shift, check-slices, check-targets, reset-x, negatives; any failure fails it, after all have run |
+| `make signoff` | the flow to GDS (routed-block ECO and threshold-voltage swap included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then the power by cause (power-groups) and each own check: scan-shift, check-slices, check-targets, reset-x, negatives; any failure fails it, after all have run |
 | `make negatives` | each own check once on a bad input |
 | `make handoff` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC per mode, pin order, scan definition) and their check |
 | `make views` | `make handoff`, then the text views copied into views/ for a commit |
