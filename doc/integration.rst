@@ -63,21 +63,24 @@ limits). No arc of the views passes through an SRAM, but the SRAM clock pins loa
 their typical capacitance. On run 10's database that moved only the minimum insertion delay of ``clk``,
 so that figure is an estimate in the SS and FF views.
 
-.. list-table:: Clock pins in the timing views of run 12 (rising edge, from the pin, without derate)
+.. list-table:: Clock pins in the timing views of run 15 (rising edge, from the pin, without derate)
    :header-rows: 1
 
    * - Corner
      - ``clk`` capacitance (fF), insertion min to max (ps)
      - ``cfg_clk`` capacitance (fF), insertion min to max (ps)
    * - SS
-     - 10.3, 381 (estimate) to 527
-     - 3.7, 64 to 75
+     - 1.0, 263 (estimate) to 383
+     - 0.7, 91 to 102
    * - TT
-     - 10.5, 289 to 394
-     - 3.8, 48 to 56
+     - 1.1, 208 to 302
+     - 0.7, 67 to 75
    * - FF
-     - 10.8, 235 (estimate) to 324
-     - 3.9, 38 to 46
+     - 1.1, 177 (estimate) to 257
+     - 0.8, 53 to 59
+
+From run 14 on, each clock pin drives one trunk buffer, so its capacitance is that buffer's input; in run 12
+the ``clk`` pin carried 10.3 fF at SS.
 
 The text views that integration reads directly are committed in ``views/``: the abstract, the three
 Liberty files, both SDC files, the pin order and the scan definition. Each starts with a comment line,

@@ -178,8 +178,11 @@ estimate reads release 1.0's tree at 588 ps where sign-off read 500 ps, so the e
 above the extracted wires, and the planned tree comes to about 350 ps at sign-off.
 
 Branches are evened out on global routes. A branch is the registers of one leaf driver, or an SRAM. Every
-branch more than 12 ps before the branch at the 90th percentile of the means gets buffers in front of its
-leaf driver, in rounds. Each SRAM keeps a lead of 60 ps on that target, and each branch with registers that
+branch more than 12 ps before the branch at the 60th percentile of the means gets buffers in front of its
+leaf driver, in rounds. Run 14 balanced to the 90th percentile: 677 BUFx4 padded half of the leaf drivers,
+lifted the median branch by 21 ps and left the mean insertion at 361 ps extracted. At the 60th percentile
+run 15 placed 112 balancing buffers and read 344 ps, with the own skew at 71 ps at SS and 57 ps at FF,
+because a branch above the balance point is not padded and the spread above it stays. Each SRAM keeps a lead of 60 ps on that target, and each branch with registers that
 take a data input port keeps 25 ps. Inputs are timed from the mean arrival with no minimum delay, so an
 input register clocked at the target would take hold buffers on every bit (2,370 hold buffers at D pins in
 a trial without the lead).

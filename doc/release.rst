@@ -1,5 +1,121 @@
-Pinega-BSU release 1.0
-======================
+Pinega-BSU releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed Pinega-BSU of the commit that records run 15's figures in runs/signoff.csv: the
+same flat ASAP7 block of 135.54 x 271.08 um with six beam lanes and six 256x128 SRAMs, closed at 1.0 GHz
+in the slow corner at the same locked limits, with the RTL, the bench and the cases of release 1.0. What
+changed is the physical design after placement: the clock tree (flow/clock_tree.tcl, in place of the
+platform's tree builder), the hold repair, the scan chain order and the south pin order, and the
+constraints of the shift mode. Its figures come from run 15 (runs/15-balance-point.rst), a ``make signoff``
+in a clone where ``signoff`` finds the locked limits, at b658144, followed by ``signoff run
+signoff/pinega_bsu.toml --release`` on the same build at the release commit. ``make signoff`` ended
+SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not applicable), and every own check
+passed.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock tree. Each clock gate's registers are cut along the scan chains into groups of at most 24 flops
+  within 24 um, and each group gets its own copy of the gate at its centroid; ungated registers get a
+  buffer per group. An H-tree of four-way cuts drives the 675 leaf drivers from a trunk off the ``clk``
+  pin in the middle of the south edge, clock nets route on M4 to M7, the SRAMs hang on the third tree
+  level with a 60 ps lead, and branches below the 60th percentile of the branch means are padded with
+  one BUFx4 per 30 ps. doc/plan.rst derives the insertion that the floorplan allows.
+* Hold. The tree stage repairs hold with the kit's HB cells. The routed-block ECO reads its constraints
+  after the extracted parasitics (the cause of release 1.0's ``in_valid`` hold cell, run 13), takes the
+  flow's dont-use list and keeps a setup margin.
+* Scan. ``scan_in[k]`` and ``scan_out[k]`` sit side by side on the south edge and each chain runs out from
+  its pair and back, so the port links are at most 21.1 um and need no hold margin of their own. The
+  south pin order changed with them (doc/integration.rst, Pins).
+* Constraints. shift.sdc puts the ``scan_en`` case on the scan flops' SE pins, so that the clocks pass
+  the clock gates in shift.
+* Checks and reports. check-targets judges the cells, hold buffers, tree cells, mean insertion and scan
+  port links; ``make clock-breakdown`` and ``make power-groups`` report the cells by stage and cause, the
+  insertion by branch and the power by cause.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless an own check is named)
+     - Release 1.0 (run 12)
+     - Release 1.1 (run 15)
+   * - Hold buffers in the final block (own check)
+     - 6,427 after global route (run 13), and the ECO's
+     - 1,860
+   * - Tree cells (own check)
+     - 3,144 (run 13)
+     - 811
+   * - Final cells, own count
+     - 78,321
+     - 70,968
+   * - Placed cells, cell area
+     - 78,363, 11,218 um2
+     - 71,010, 10,598 um2
+   * - ``clk`` insertion at SS, min / mean / max (own check)
+     - 456 / 500 / 539 ps
+     - 317 / 344 / 388 ps
+   * - Power on the workload
+     - 65.8 mW (clock 7.1, SRAMs 41.0)
+     - 61.7 mW (clock 4.4, SRAMs 41.0)
+   * - Longest scan port link (own check)
+     - 351 um
+     - 21.1 um
+   * - Setup slack, SS
+     - +16.3 ps
+     - +23.0 ps
+   * - Hold slack, worst corner (FF)
+     - +5.3 ps
+     - +8.2 ps
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 35.2 ps
+     - 54.1 ps
+   * - Port skew, SS (limit 50 ps)
+     - 43.2 ps
+     - 23.3 ps
+   * - Clock skew over the flops, own check (limit 100 ps)
+     - 83 ps at SS, 60 ps at FF
+     - 71 ps at SS, 57 ps at FF
+   * - Static IR drop (limit 2 %)
+     - 0.67 % (4.68 mV)
+     - 0.88 % (6.2 mV)
+   * - Utilization, SLVT share (own check)
+     - 55.6 %, 17.4 %
+     - 53.9 %, 19.0 %
+   * - Wire length, signal nets
+     - 738,244 um
+     - 686,997 um
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+     - clean, clean, 0
+
+The bench, coverage (100 % of lines, 99.6 % of branches) and mutant figures (100 % killed) are release
+1.0's, since the RTL and the bench did not change; run 15's sign-off ran them again with the same result.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of the release commit, with the tools of the README installed::
+
+    make signoff
+    signoff run signoff/pinega_bsu.toml --release --out build/signoff/release
+
+Run 15's stages took, on 15 cores: the tree 14 minutes, global routing 11, detailed routing 17 on 8
+threads, the ECO 18, the swap stage and finishing 10, the hand-off views 4, the sign-off run 14 and the own
+checks about 20. Synthesis to placement were run 14's databases, kept by equal content stamps (about 40
+minutes from a clean checkout). The stages pin their thread counts, so a rebuild repeats run 15.
+
+Release 1.1's open items are the README's: the clock-pin slew at TT (54.1 ps against 60), one hold cell on
+every ``in_data`` bit, the scan links across the DFT zone's empty band, the tree buffers legalized off the
+SRAMs, the idle counter's top value, the register access wording, and the chip-level checks not run.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed Pinega-BSU of commit 5c8e268: the flat ASAP7 block of 135.54 x 271.08 um with
 six beam lanes and six 256x128 SRAMs, closed at 1.0 GHz in the slow corner. Its figures come from run 12,
@@ -11,7 +127,7 @@ at TT, so it was never released; release 1.0 is the build of run 12, and its not
 run 11.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +154,16 @@ Contents
 GDS, netlists and SPEF are built by ``make handoff`` and are not kept in the repository.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-From a clean checkout, with the tools of the README installed::
+From a clean checkout of commit 5c8e268, with the tools of the README installed::
 
+    git checkout 5c8e268
     make signoff
     signoff run signoff/pinega_bsu.toml --release --out build/signoff/release
 
-``make signoff`` runs the flow to GDS, the routed-block ECO and the threshold-voltage swap included, builds
+Its lock item was judged against the locked limits of its day; the lock has since taken in the bench and
+the cases, and release 1.0 was not judged against that lock. ``make signoff`` runs the flow to GDS, the routed-block ECO and the threshold-voltage swap included, builds
 the hand-off views, runs the sign-off command (which compares the committed views with the built ones)
 and then every own check. Run 12's stages took, on 15 cores: the tree 33 minutes, global routing 11,
 detailed routing 48 (30.4 GB), the ECO 57 (31.4 GB), the swap stage 4, finishing 6, the hand-off
@@ -54,7 +172,7 @@ over from run 11 with equal content stamps, took 15 minutes there. The flow's st
 counts (4, and 8 for detailed routing, the ECO and the swap stage), so a rebuild repeats run 12.
 
 Figures
--------
+~~~~~~~
 
 All from run 12, ``make signoff`` at commit cfb5b35 (the release commit 5c8e268 adds only the recorded
 figures and the plan's text), by the sign-off command unless an own check is named.
@@ -98,14 +216,14 @@ figures and the plan's text), by the sign-off command unless an own check is nam
      - 100 % of lines, 99.6 % of branches, 100 % of mutants killed
 
 Verdicts
---------
+~~~~~~~~
 
 ``make signoff`` ended ``SIGNOFF PASS pinega_bsu: 29 passed``, with frozen, antenna, levels, faults and
 record not applicable, and every own check passed. The release run on the same build ended ``SIGNOFF PASS
 pinega_bsu: 30 passed``; its record item passed against runs/signoff.csv.
 
 Open items
-----------
+~~~~~~~~~~
 
 * Six lanes end at about 78,000 cells against the 54,000 of the requirements; six is the fewest lanes
   allowed.

@@ -178,3 +178,12 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 71,434 final, 10,639 final area
+   * - 15 tree balanced to the 60th percentile, make signoff; release 1.1
+     - 48760fc (synthesis to placement, from run 14); 57f50b7 (tree to finish); b658144 (sign-off)
+     - sign-off (PASS); every own check passed (clk insertion 344 ps, target 350)
+     - +23.0
+     - 0
+     - +8.2
+     - 0
+     - 0 (router), 0 (DRC)
+     - 71,010 final, 10,598 final area

@@ -1,16 +1,16 @@
 name,figure,value
 pinega_bsu,bench_beamspace_latency_cycles,8
 pinega_bsu,bench_subcarriers_per_cycle,1
-pinega_bsu,cell_area_um2,11217.8
+pinega_bsu,cell_area_um2,10597.6
 pinega_bsu,core_area_um2,35580.4
 pinega_bsu,die_area_um2,36742.2
 pinega_bsu,excepted_endpoints,289
 pinega_bsu,exceptions,12
-pinega_bsu,hold_slack_ns,0.00527
+pinega_bsu,hold_slack_ns,0.008209
 pinega_bsu,max_delays_ns,12
 pinega_bsu,period_ns,1
-pinega_bsu,power_mw,65.826
-pinega_bsu,setup_slack_ns,0.01628
+pinega_bsu,power_mw,61.7142
+pinega_bsu,setup_slack_ns,0.022982
 pinega_bsu,synth_cells,64862
-pinega_bsu,timed_endpoints,48276
-pinega_bsu,wire_length_um,738244
+pinega_bsu,timed_endpoints,49949
+pinega_bsu,wire_length_um,686997

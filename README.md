@@ -10,79 +10,73 @@ flat on ASAP7 at 1.0 GHz in the slow corner (SS, 0.63 V, 100 C).
 
 <img src="runs/layout.png" width="240" alt="Routed Pinega-BSU: DFT green, lanes yellow, ingress and egress cyan, selector red, control magenta">
 
-The picture is the routed block of run 14: the six SRAMs in two rows at the north-east, ingress and egress
-along the west pins, the bit-sliced DFT and lane columns beside them, and the selector and control in the
-south.
+The picture is the routed block of run 15 (release 1.1): the six SRAMs in two rows at the north-east,
+ingress and egress along the west pins, the bit-sliced DFT and lane columns beside them, and the selector
+and control in the south.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 recovers the area and power that release 1.0 spent in its clock tree, its hold repair and its
-scan port links, at the same limits. The flow now builds its own tree (flow/clock_tree.tcl): each group of
-up to 24 flops gets its own copy of its clock gate, and an H-tree drives them from the `clk` pin in the
-middle of the south edge. Each scan chain runs out and back from its own pair of pins. Run 14, a `make
-signoff` in a clone beside the locked limits at 559ca99, ended **SIGNOFF PASS** (29 passed), and every own
-check but one passed: the mean `clk` insertion at SS is 361 ps against the target of 350 ps. So release
-1.1 is not made yet, and release 1.0 stays the release. Its record is runs/14-own-tree-and-scan-pairs.rst,
-and runs/13-release-1.0-measured.rst breaks down what release 1.0 added after placement.
+scan port links, at the same limits. The flow builds its own tree (flow/clock_tree.tcl): each group of up
+to 24 flops gets its own copy of its clock gate, an H-tree drives them from the `clk` pin in the middle of
+the south edge, and balancing pads only the branches below the 60th percentile of the branch means. Each
+scan chain runs out and back from its own pair of pins on the south edge.
 
-| Figure | Release 1.0 (run 12) | Target | Run 14 |
+Release 1.1 is built and judged by run 15 (runs/15-balance-point.rst): a `make signoff` in a clone where
+`signoff` finds the locked limits (its lock item passed), at b658144, which ended **SIGNOFF PASS** (29
+passed; frozen, antenna, levels, faults and record not applicable) with every own check passing, and
+`signoff run signoff/pinega_bsu.toml --release` on that build at the release commit, which adds the
+figures that the first run recorded in runs/signoff.csv and these notes. doc/release.rst has the
+before-and-after figures and how to rebuild either release.
+
+| Figure | Release 1.0 (run 12) | Target | Release 1.1 (run 15) |
 | --- | --- | --- | --- |
-| Hold buffers in the final block (own check) | 6,427 after global route (run 13), and the ECO's | at most 3,000 | 1,722 |
-| Tree cells: buffers, balancing buffers, dummy loads, leaf and gate copies (own check) | 3,144 (run 13) | at most 1,800 | 1,376 |
-| Final cells, own count (no taps or fill) | 78,321 | at most 73,500 | 71,392 |
-| Cell area, sign-off `cell_area_um2` | 11,218 um2 | at most 10,800 um2 | 10,639 um2 |
-| `clk` insertion at SS, mean over the flops (own check) | 500 ps | at most 350 ps | **361 ps, missed** |
-| Power on the workload, sign-off `power_mw` | 65.8 mW (clock 7.1) | at most 64.0 mW | 63.0 mW (clock 5.7) |
+| Hold buffers in the final block (own check) | 6,427 after global route (run 13), and the ECO's | at most 3,000 | 1,860 |
+| Tree cells: buffers, balancing buffers, dummy loads, leaf and gate copies (own check) | 3,144 (run 13) | at most 1,800 | 811 |
+| Final cells, own count (no taps or fill) | 78,321 | at most 73,500 | 70,968 |
+| Cell area, sign-off `cell_area_um2` | 11,218 um2 | at most 10,800 um2 | 10,598 um2 |
+| `clk` insertion at SS, mean over the flops (own check) | 500 ps | at most 350 ps | 344 ps |
+| Power on the workload, sign-off `power_mw` | 65.8 mW (clock 7.1) | at most 64.0 mW | 61.7 mW (clock 4.4) |
 | Longest scan port link (own check) | 351 um | at most 60 um | 21.1 um |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at the same limits | SIGNOFF PASS, 29 passed |
-| Own clock skew, SS and FF | 83 and 60 ps | at most 100 ps | 66 and 56 ps |
-| Port skew, SS (sign-off) | 43.2 ps | at most 50 ps | 35.0 ps |
-| Setup at SS, hold at FF (sign-off) | +16.3 ps, +5.3 ps | met | +25.8 ps, +8.0 ps |
-| Clock-pin slew at TT (sign-off) | 35.2 ps | at most 60 ps | 57.0 ps |
-| IR drop, worst rail (sign-off) | 0.67 % | at most 2 % | 0.86 % (6.0 mV) |
+| Own clock skew, SS and FF | 83 and 60 ps | at most 100 ps | 71 and 57 ps |
+| Port skew, SS (sign-off) | 43.2 ps | at most 50 ps | 23.3 ps |
+| Setup at SS, hold at FF (sign-off) | +16.3 ps, +5.3 ps | met | +23.0 ps, +8.2 ps |
+| Clock-pin slew at TT (sign-off) | 35.2 ps | at most 60 ps | 54.1 ps |
+| IR drop, worst rail (sign-off) | 0.67 % | at most 2 % | 0.88 % (6.2 mV) |
 
-The insertion target was missed at the first attempt. The tree itself reads 400 ps on global routes (361
-ps extracted after balancing), and the balancing pads the earlier half of the 675 leaf drivers up to the
-90th percentile of the branch means with 677 BUFx4. Release 1.0 can be rebuilt from its commit 5c8e268 with
-`make signoff` in a clean checkout, as doc/release.rst says.
-
-## Release 1.0
-
-Release 1.0 is commit 5c8e268, built and judged by run 12: a `make signoff` from a clean checkout in a
-folder where `signoff` finds the locked limits (its lock item passed), at cfb5b35, and `signoff run
-signoff/pinega_bsu.toml --release` on that build at 5c8e268, which adds only the figures that the first
-run recorded in runs/signoff.csv and a paragraph of the plan. Its record is
-runs/12-leaf-buffers-and-vt-swap.rst, and doc/release.rst says what the release contains and how to
-rebuild it. Commit 027cc2c (run 11) was put forward as 1.0 first; its release run failed on the clock-pin
-slew at TT, so it was never released.
-
-The block is signed off. `make signoff` ended **SIGNOFF PASS** (29 passed; frozen, antenna, levels,
-faults and record not applicable), and every own check passed. The release run on the same build ended
-**SIGNOFF PASS** (30 passed, its record item among them). Setup (+16.3 ps), hold (+5.3 ps), slew,
-capacitance, clock-pin slew (35.2 ps at TT), port skew, IR drop, DRC, LVS, equivalence and the bench pass.
-The hand-off views are built by `make handoff`, and their text views are committed in views/, equal to the
-ones that run 12 built. The commits after 5c8e268 carry the records of run 12 and the work towards release 1.1 above.
+Run 14, the first attempt, met every target but the insertion (361 ps): it balanced to the 90th
+percentile with 677 buffers, where run 15 places 112.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +16.3 ps at SS, hold +5.3 ps at FF, sign-off | 12 |
-| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 12 |
-| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 12 |
-| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 12 |
+| Compute clock | 1.0 GHz, SS, 30 ps setup and 8 ps hold uncertainty | setup WNS +23.0 ps at SS, hold +8.2 ps at FF, sign-off | 15 |
+| Configuration clock | 250 MHz, asynchronous | met at every corner, sign-off | 15 |
+| Throughput | one subcarrier per cycle | 1.0 (`bench_subcarriers_per_cycle`), sign-off bench on RTL and gates | 15 |
+| Beamspace latency | fixed, at most 9 cycles | 8 on every sample | 15 |
 | Beam lanes | 6 to 8, set from the cell count | 6 | 01 |
-| Placed cells | about 54,000 | 78,363 final (11,218 um2), 11,320 flops | 12 |
-| Utilization | 54 % | 55.6 % final (check-targets) | 12 |
-| Outline | 2:1, long edge west, die at most 36,750 um2 | die 135.54 x 271.08 um (36,742 um2), core 133.38 x 266.76 um | 12 |
-| SLVT share | at most 25 % of cells | 17.4 % of final cells | 12 |
-| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 12 |
-| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.67 % (4.68 mV), fed at the bump points | 12 |
-| Power | | 65.8 mW on the workload (SRAMs 41.0 mW, clock 7.1 mW) | 12 |
-| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | clock slew 35.2 ps at TT (limit 60), port skew 43.2 ps (limit 50), own skew 83 ps SS / 60 ps FF, insertion 500 ps mean at SS | 12 |
-| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops; shift simulated through all chains of the routed netlist | 12 |
-| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 12 |
-| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 12 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order, scan definition | built, view check passes, committed text views equal the built ones (`rebuilt`) | 12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`make signoff`, 29 passed) | 12 |
+| Placed cells | about 54,000 (planned 68,343 at six lanes, doc/plan.rst) | 71,010 final (10,598 um2), 11,320 flops | 15 |
+| Utilization | 54 % | 53.9 % final (check-targets) | 15 |
+| Outline | 2:1, long edge west, die at most 36,750 um2 | die 135.54 x 271.08 um (36,742 um2), core 133.38 x 266.76 um | 15 |
+| SLVT share | at most 25 % of cells | 19.0 % of final cells | 15 |
+| Routing layers | signals M1 to M7, grid on M8 and M9 | 0 shapes above M7, 0 router violations, DRC clean | 15 |
+| Static IR drop | 2 % per rail, SRAMs at 4 mW | 0.88 % (6.2 mV), fed at the bump points | 15 |
+| Power | | 61.7 mW on the workload (SRAMs 41.0 mW, clock 4.4 mW; by cause in runs/15-balance-point.rst) | 15 |
+| Clock tree | sign-off's clock slew and port skew; own skew limit 10 % of the period | clock slew 54.1 ps at TT (limit 60), port skew 23.3 ps (limit 50), own skew 71 ps SS / 57 ps FF, insertion 344 ps mean at SS | 15 |
+| Scan | 16 balanced chains, 200 MHz shift | 16 chains of 707 or 708 flops, port links at most 21.1 um; shift simulated through all chains of the routed netlist | 15 |
+| Slices | every scripted register in its band and order after routing | 6,632 of 6,632 | 15 |
+| Coverage and mutants | | 100 % of lines, 99.6 % of branches, 100 % of mutants killed | 15 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order, scan definition | built, view check passes, committed text views equal the built ones (`rebuilt`) | 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`make signoff`, 29 passed) | 15 |
+
+## Release 1.0
+
+Release 1.0 is commit 5c8e268, built and judged by run 12 (runs/12-leaf-buffers-and-vt-swap.rst): a `make
+signoff` from a clean checkout beside the locked limits at cfb5b35, SIGNOFF PASS with every own check
+passing, and the release run on that build at 5c8e268, SIGNOFF PASS (30 passed). It stays buildable from
+its commit: `git checkout 5c8e268`, then `make signoff` and `signoff run signoff/pinega_bsu.toml --release
+--out build/signoff/release` in a clean checkout, as doc/release.rst says. Its figures are in the table
+above and in doc/release.rst; runs/13-release-1.0-measured.rst breaks down what it added after placement.
 
 ## RTL freeze
 
@@ -115,13 +109,11 @@ added the view check and run 14 the cell and insertion targets, and every check 
 
 ## Open items
 
-- The mean `clk` insertion at SS is 361 ps in run 14, against the target of 350 ps (check-targets fails on
-  it). Balancing pads half of the leaf drivers up to the 90th percentile of the branch means; a lower
-  target or a tree with fewer early branches is the next attempt.
-- The clock-pin slew at TT is 57.0 ps in run 14, against sign-off's 60 ps (35.2 ps in release 1.0).
+- The clock-pin slew at TT is 54.1 ps in release 1.1, against sign-off's 60 ps (35.2 ps in release 1.0):
+  the leaf drivers are clock gate copies of up to 24 flops.
 - At six lanes, the fewest allowed, the block places at 68,343 cells (run 13), against the estimate of
   about 54,000 in the requirements; that is the planned size (doc/plan.rst, Lane count).
-- Every `in_data` bit still takes one hold cell (565 on the inputs in run 14). The sample registers' branches
+- Every `in_data` bit still takes one hold cell (633 on the inputs in release 1.1, 576 of them on `in_data`). The sample registers' branches
   are clocked ahead of the mean at SS but behind it at FF, since their wires are longer than most.
 - Scan chains 0 to 9 cross the DFT zone's empty band between y = 30 and 88 um twice, in links of about 60
   um (longest link 70.5 um, 39 links over 20 um on a placement of this flow).
