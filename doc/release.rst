@@ -4,16 +4,16 @@ Pinega-BSU releases
 Release 1.1
 -----------
 
-Release 1.1 is the routed Pinega-BSU of the commit that records run 15's figures in runs/signoff.csv: the
+Release 1.1 is the routed Pinega-BSU of commit 574ee49, which records run 15's figures in runs/signoff.csv: the
 same flat ASAP7 block of 135.54 x 271.08 um with six beam lanes and six 256x128 SRAMs, closed at 1.0 GHz
 in the slow corner at the same locked limits, with the RTL, the bench and the cases of release 1.0. What
 changed is the physical design after placement: the clock tree (flow/clock_tree.tcl, in place of the
 platform's tree builder), the hold repair, the scan chain order and the south pin order, and the
 constraints of the shift mode. Its figures come from run 15 (runs/15-balance-point.rst), a ``make signoff``
 in a clone where ``signoff`` finds the locked limits, at b658144, followed by ``signoff run
-signoff/pinega_bsu.toml --release`` on the same build at the release commit. ``make signoff`` ended
-SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not applicable), and every own check
-passed.
+signoff/pinega_bsu.toml --release`` on the same build at 574ee49. ``make signoff`` ended SIGNOFF PASS (29
+passed; frozen, antenna, levels, faults and record not applicable), and every own check passed. The
+release run ended ``SIGNOFF PASS pinega_bsu: 30 passed``; its record item passed against runs/signoff.csv.
 
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -46,7 +46,7 @@ Before and after
      - Release 1.0 (run 12)
      - Release 1.1 (run 15)
    * - Hold buffers in the final block (own check)
-     - 6,427 after global route (run 13), and the ECO's
+     - 6,753 (release 1.0 rebuilt, run 13)
      - 1,860
    * - Tree cells (own check)
      - 3,144 (run 13)
@@ -63,6 +63,9 @@ Before and after
    * - Power on the workload
      - 65.8 mW (clock 7.1, SRAMs 41.0)
      - 61.7 mW (clock 4.4, SRAMs 41.0)
+   * - Tree cells and hold buffers on the workload (``make power-groups``)
+     - 7.0 and 1.3 mW (release 1.0 rebuilt, run 13)
+     - 4.2 and 0.2 mW
    * - Longest scan port link (own check)
      - 351 um
      - 21.1 um
@@ -100,7 +103,7 @@ The bench, coverage (100 % of lines, 99.6 % of branches) and mutant figures (100
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of the release commit, with the tools of the README installed::
+From a clean checkout of commit 574ee49, with the tools of the README installed::
 
     make signoff
     signoff run signoff/pinega_bsu.toml --release --out build/signoff/release

@@ -156,8 +156,60 @@ no setup margin, so the enables went to 0.0 ps of setup in its own view. With th
 the SPEF and the platform's dont-use list, the same repair adds 288 BUFx2, none on ``in_valid``, and
 leaves setup at +19.2 ps (commits 62e94fe and 0574320).
 
-Not measured
-------------
+ECO, swap stage and power, measured later
+-----------------------------------------
 
-Clock power and the power of the hold buffers on the workload need the finished block of this rebuild,
-which was not reached in this session; run 12's sign-off gives 7.1 mW for the clock of 65.8 mW.
+The same build folder was taken on to the end later, while run 15 was in sign-off and in its release run: ``make finish`` at
+429d63f ran release 1.0's routed-block ECO (60 minutes, 31.7 GB at its peak, 53 of them in its whole-block route), the swap stage
+and finishing. ``make clock-breakdown`` (at 574ee49, on this build's stage databases) and ``signoff run
+--only power`` at 429d63f with ``make power-groups``' script on its per-instance table gave the columns
+that were missing. The rebuild came out as release 1.0: the swap stage ends at setup +16.28 ps (SS) and
+hold +5.27 ps (FF), and sign-off's power on the workload is 65.826 mW, release 1.0's figure to the last
+digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells added or changed
+   * - ECO
+     - 326 hold buffers (221 between gated branches, 45 on input ports, 23 on scan links between
+       branches, 22 inside a branch, 13 on port links, 2 on SRAM inputs)
+   * - Swap
+     - 17 cells to a faster threshold voltage (setup -25.06 ps after the ECO's reroute, +16.28 after
+       the swap)
+   * - Final block
+     - 6,753 hold buffers (6,078 tree, 349 global route, 326 ECO), 3,144 tree cells
+
+Power on the workload by cause (mW, sign-off's per-instance table, the SRAMs with the limits' 4.0 mW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+   * - SRAMs
+     - 6
+     - 40.979
+   * - Registers
+     - 11,321
+     - 8.433
+   * - Clock gates of the netlist
+     - 74
+     - 0.062
+   * - Tree cells (tree buffers 3.564, balancing 1.567, leaf copies 1.336, delay buffers 0.323, dummy
+       loads 0.255)
+     - 3,144
+     - 7.043
+   * - Hold buffers
+     - 6,753
+     - 1.348
+   * - Other logic and repair buffers
+     - 57,071
+     - 7.961
+   * - Total, sign-off ``power_mw``
+     -
+     - 65.826
+
+Sign-off's ``clock_power_mw`` for this block is 7.1 mW, as in run 12.

@@ -65,15 +65,15 @@ From scripts/clock_breakdown.tcl on the stage databases (``make clock-breakdown`
      - 157
      - 144
    * - Hold buffers, ECO
-     - not measured
+     - 326
      - 135
      - 85
    * - Hold buffers in the final block
-     - about 6,750
+     - 6,753
      - 1,722
      - 1,860 (183 um2)
    * - Swap stage
-     - not measured
+     - 17 cells swapped
      - 9 cells swapped
      - 0 cells swapped
 
@@ -85,27 +85,27 @@ From scripts/clock_breakdown.tcl on the stage databases (``make clock-breakdown`
      - Run 14
      - Run 15
    * - Input ports
-     - 2,774
+     - 2,774 at detailed route, 2,819 final
      - 565
      - 633 (576 on ``in_data``)
    * - Data paths between branches
-     - 2,667
+     - 2,667 at detailed route, 2,895 final
      - 714
      - 721
    * - Scan links between branches
-     - 598
+     - 598 at detailed route, 616 final
      - 355
      - 330
    * - Scan links inside a branch
-     - 328
+     - 328 at detailed route, 348 final
      - 0
      - 0
    * - Scan port links
-     - 59
+     - 59 at detailed route, 72 final
      - 30
      - 32
    * - SRAM inputs
-     - 1
+     - 1 at detailed route, 3 final
      - 58
      - 144
 
@@ -166,32 +166,42 @@ of ``make signoff``), mW:
    :header-rows: 1
 
    * - Class
+     - Release 1.0 (rebuilt, run 13's build)
      - Run 14
      - Run 15
    * - SRAMs (6, with the limits' 4.0 mW each)
+     - 40.979
      - 40.977
      - 40.977
    * - Registers (11,321)
+     - 8.433
      - 8.476
      - 8.480
    * - Clock gates of the netlist (74)
+     - 0.062
      - 0.221
      - 0.224
    * - Tree cells
-     - 5.482 (balancing 2.069)
-     - 4.163 (balancing 0.386)
+     - 7.043 (3,144 cells; balancing 1.567)
+     - 5.482 (1,376 cells; balancing 2.069)
+     - 4.163 (811 cells; balancing 0.386)
    * - Hold buffers
-     - 0.193
-     - 0.213
+     - 1.348 (6,753)
+     - 0.193 (1,722)
+     - 0.213 (1,860)
    * - Other logic and repair buffers
+     - 7.961
      - 7.649
      - 7.656
    * - Total, sign-off ``power_mw``
+     - 65.826
      - 62.997
      - 61.714
 
-Sign-off's ``clock_power_mw`` fell from 5.70 to 4.39 mW. Release 1.0's power by cause is not in this
-table: its per-instance table was not kept, and its rebuild (run 13) did not reach sign-off.
+Sign-off's ``clock_power_mw`` fell from 7.15 (release 1.0) and 5.70 (run 14) to 4.39 mW. Release 1.0's
+column comes from its rebuild taken to the end during this run (run 13's record, last section): its
+power on the workload came out at 65.826 mW, release 1.0's figure. Of the 4.1 mW that release 1.1 saves,
+2.9 mW are tree cells and 1.1 mW hold buffers.
 
 Sign-off
 --------
@@ -271,7 +281,19 @@ table case among them::
     TARGETS PASS: 14 targets
     NEGATIVES PASS: every check refused its bad input
 
-Every target of release 1.1 is met at the second attempt, and run 15 is release 1.1's build. The
+Every target of release 1.1 is met at the second attempt, and run 15 is release 1.1's build.
+
+Release run
+-----------
+
+The figures of ``make signoff`` were recorded in runs/signoff.csv and committed with the notes as
+574ee49. In the same clone and build, at 574ee49, ``signoff run signoff/pinega_bsu.toml --release --out
+build/signoff/release`` ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pinega_bsu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (.ci/run with CI=true and an empty HOME) passed on a fresh clone of 574ee49 in 18.5 minutes. The
 clock-pin slew at TT, 54.1 ps against 60, has less room than release 1.0's 35.2 ps.
 
 Open
@@ -279,4 +301,3 @@ Open
 
 * One hold cell on every ``in_data`` bit (576), from the sample registers' late arrival at FF.
 * 144 hold buffers on the SRAM inputs, 86 more than in run 14; the cause was not checked path by path.
-* Release 1.0's ECO and swap stages and its power by cause were not measured (run 13).

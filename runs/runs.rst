@@ -160,15 +160,15 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 78,363 final, 11,218 final area
-   * - 13 release 1.0 rebuilt (429d63f) and measured by stage, stopped at the ECO
+   * - 13 release 1.0 rebuilt (429d63f) and measured by stage; ECO, swap and power taken on during run 15
      - 429d63f
-     - detailed route
+     - finish (power by signoff --only power: 65.826 mW)
      -
      -
      -
      - 0
      - 0 (router)
-     - 6,427 hold buffers and 3,144 tree cells after placement
+     - 6,753 hold buffers and 3,144 tree cells after placement
    * - 14 clock tree of our own, scan pairs on the south edge, make signoff
      - 48760fc, cbcba09, 62e94fe, 0574320 (flow); 559ca99 (sign-off)
      - sign-off (PASS); own check of clk insertion failed (361 ps, target 350)
@@ -179,8 +179,8 @@ named. Area is standard cells without taps and fill.
      - 0 (router), 0 (DRC)
      - 71,434 final, 10,639 final area
    * - 15 tree balanced to the 60th percentile, make signoff; release 1.1
-     - 48760fc (synthesis to placement, from run 14); 57f50b7 (tree to finish); b658144 (sign-off)
-     - sign-off (PASS); every own check passed (clk insertion 344 ps, target 350)
+     - 48760fc (synthesis to placement, from run 14); 57f50b7 (tree to finish); b658144 (sign-off); 574ee49 (release run)
+     - sign-off (PASS), release run (PASS); every own check passed (clk insertion 344 ps, target 350)
      - +23.0
      - 0
      - +8.2

@@ -22,21 +22,22 @@ to 24 flops gets its own copy of its clock gate, an H-tree drives them from the 
 the south edge, and balancing pads only the branches below the 60th percentile of the branch means. Each
 scan chain runs out and back from its own pair of pins on the south edge.
 
-Release 1.1 is built and judged by run 15 (runs/15-balance-point.rst): a `make signoff` in a clone where
-`signoff` finds the locked limits (its lock item passed), at b658144, which ended **SIGNOFF PASS** (29
-passed; frozen, antenna, levels, faults and record not applicable) with every own check passing, and
-`signoff run signoff/pinega_bsu.toml --release` on that build at the release commit, which adds the
-figures that the first run recorded in runs/signoff.csv and these notes. doc/release.rst has the
+Release 1.1 is commit 574ee49, built and judged by run 15 (runs/15-balance-point.rst): a `make signoff`
+in a clone where `signoff` finds the locked limits (its lock item passed), at b658144, which ended
+**SIGNOFF PASS** (29 passed; frozen, antenna, levels, faults and record not applicable) with every own
+check passing, and `signoff run signoff/pinega_bsu.toml --release` on that build at 574ee49, which adds
+the figures that the first run recorded in runs/signoff.csv and these notes. The release run ended
+**SIGNOFF PASS** (30 passed, its record item among them). doc/release.rst has the
 before-and-after figures and how to rebuild either release.
 
 | Figure | Release 1.0 (run 12) | Target | Release 1.1 (run 15) |
 | --- | --- | --- | --- |
-| Hold buffers in the final block (own check) | 6,427 after global route (run 13), and the ECO's | at most 3,000 | 1,860 |
+| Hold buffers in the final block (own check) | 6,753 (release 1.0 rebuilt, run 13) | at most 3,000 | 1,860 |
 | Tree cells: buffers, balancing buffers, dummy loads, leaf and gate copies (own check) | 3,144 (run 13) | at most 1,800 | 811 |
 | Final cells, own count (no taps or fill) | 78,321 | at most 73,500 | 70,968 |
 | Cell area, sign-off `cell_area_um2` | 11,218 um2 | at most 10,800 um2 | 10,598 um2 |
 | `clk` insertion at SS, mean over the flops (own check) | 500 ps | at most 350 ps | 344 ps |
-| Power on the workload, sign-off `power_mw` | 65.8 mW (clock 7.1) | at most 64.0 mW | 61.7 mW (clock 4.4) |
+| Power on the workload, sign-off `power_mw` | 65.8 mW (clock 7.1; tree cells 7.0, hold buffers 1.3) | at most 64.0 mW | 61.7 mW (clock 4.4; tree cells 4.2, hold buffers 0.2) |
 | Longest scan port link (own check) | 351 um | at most 60 um | 21.1 um |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at the same limits | SIGNOFF PASS, 29 passed |
 | Own clock skew, SS and FF | 83 and 60 ps | at most 100 ps | 71 and 57 ps |
@@ -118,9 +119,6 @@ added the view check and run 14 the cell and insertion targets, and every check 
 - Scan chains 0 to 9 cross the DFT zone's empty band between y = 30 and 88 um twice, in links of about 60
   um (longest link 70.5 um, 39 links over 20 um on a placement of this flow).
 - Tree buffers whose centre falls on an SRAM are legalized 18 to 22 um away into the channels.
-- Release 1.0's ECO and swap stages and its power on the workload were not measured again in run 13: the
-  rebuild was stopped at its ECO for memory, and its second start was stopped by the kernel while
-  run 14's sign-off ran.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
   reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
 - The interface specification gives about 10 cfg_clk cycles for a register access, and the RTL acknowledges
