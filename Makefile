@@ -9,7 +9,7 @@ LANES := 6
 
 .DEFAULT_GOAL := test
 PHONY_OWN = negatives
-.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown power-groups
+.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown power-groups sram-lead
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -70,6 +70,11 @@ clock-breakdown:
 	BREAKDOWN_DBS='$(foreach stage,$(BREAKDOWN_STAGES),$(subst =,=$(BREAKDOWN_FROM)/,$(stage)).odb)' \
 	  BREAKDOWN_REPORT=$(BREAKDOWN_REPORT) BREAKDOWN_WORK=$(FLOW_WORK)/clock_breakdown BREAKDOWN_RUN='$(BREAKDOWN_RUN)' \
 	  timeout 7200 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_breakdown.tcl RUN_LOG_NAME_STEM=7_clock_breakdown
+
+# Write-back registers' clock arrival after their SRAM, by lane, with the SRAM input hold buffers, from the
+# fast corner of make clock-breakdown
+sram-lead:
+	python3 scripts/sram_lead.py $(FLOW_WORK)/clock_breakdown/final_fast.txt
 
 # Power on the workload by cause (SRAMs, registers, clock gates, tree cells, hold buffers), from the
 # per-instance table of the last full sign-off run

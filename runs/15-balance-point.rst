@@ -110,9 +110,56 @@ From scripts/clock_breakdown.tcl on the stage databases (``make clock-breakdown`
      - 144
 
 The lower balance point leaves more branches apart, and hold takes 138 more buffers than in run 14: 86 more
-on the SRAM inputs and 68 more on the input ports. The SRAMs lead the flop mean by 52 ps as in run 14 (54
-ps), so the likely cause of the SRAM inputs' share is that the registers which drive them are no longer
-padded up to a late target; that was not checked path by path.
+on the SRAM inputs and 68 more on the input ports. Every SRAM input hold buffer sits on a ``writeback_word``
+bit, and their count follows, lane by lane, how much later than its SRAM the lane's 128 write-back
+registers are clocked at FF (scripts/sram_lead.py, ``make sram-lead``, on the fast sessions of ``make clock-breakdown`` in runs 14
+and 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Run 14: write-back registers after the SRAM, mean (min), ps
+     - Hold buffers
+     - Run 15: write-back registers after the SRAM, mean (min), ps
+     - Hold buffers
+   * - 0
+     - 25.1 (16.4)
+     - 3
+     - 33.0 (21.1)
+     - 0
+   * - 1
+     - 26.5 (17.3)
+     - 5
+     - 16.8 (6.9)
+     - 41
+   * - 2
+     - 26.3 (20.3)
+     - 48
+     - 22.9 (14.1)
+     - 100
+   * - 3
+     - 19.0 (7.9)
+     - 0
+     - 37.0 (24.9)
+     - 0
+   * - 4
+     - 53.0 (31.0)
+     - 0
+     - 53.9 (34.3)
+     - 0
+   * - 5
+     - 43.8 (31.3)
+     - 2
+     - 43.9 (26.3)
+     - 3
+
+Lane 1's write-back registers, no longer padded up to a late balance point, lost 10 ps on their SRAM and
+took 36 more buffers; lane 2 lost 3 ps and took 52 more. In run 14 lane 3 took none at 19.0 ps
+while lane 2 took 48 at 26.3 ps, so the clock lead is not the whole cause: the data delay from each lane's
+write-back registers to its SRAM pins differs too, and was not measured. The SRAM
+branches lead the flop mean by 52 ps at SS, as in run 14 (54 ps), so balancing the write-back branches as
+a group against their SRAM, not against the block's percentile, is the fix that these figures point to.
 Where they sit: 1,099 of the 1,860 in the DFT and lane front (x below 49.3 um), 470 in the south strip,
 291 in the SRAM channels. The branch pairs with the most buffers between them are the DFT's stage 6 to
 stage 7 copies (17 each in both polarizations) and the lanes' sum to write-back copies (9 to 11).
@@ -300,4 +347,5 @@ Open
 ----
 
 * One hold cell on every ``in_data`` bit (576), from the sample registers' late arrival at FF.
-* 144 hold buffers on the SRAM inputs, 86 more than in run 14; the cause was not checked path by path.
+* 144 hold buffers on the SRAM inputs, 86 more than in run 14, on lanes 1 and 2, whose write-back
+  registers are clocked closer to their SRAM (table above).

@@ -14,6 +14,7 @@
 #                    tree cells and clk insertion)
 #   check-floorplan  a copy of the globally placed database with the first SRAM moved 5 um east
 #   check-views      the views with the LEF shapes of the first two M4 pins of the west edge swapped
+#   sram-lead        a clock-breakdown corner result of one arrival line that does not end with 'done'
 #   power-groups     a sign-off power table of three instances whose second line has a power that is not a
 #                    number, beside a report of 1 mW (not a check with a limit, but it must refuse the table)
 # The script passes only if every check fails on its bad input, and says which did not.
@@ -198,6 +199,8 @@ done
 expect_failure check-floorplan "FLOORPLAN CHECK FAILED" \
   make --no-print-directory check-floorplan FLOORPLAN_CHECK_DB="$work/moved_sram.odb"
 expect_failure check-views "FAULT LEF: along the west edge" python3 scripts/check_views.py "$work/views"
+printf 'arrival clk {g_lane\\[0\\].u_lane.u_sram.u_ram} sram {sram x} 190.0\n' > "$work/cut_session.txt"
+expect_failure sram-lead "SRAM-LEAD FAIL .*does not end its session" python3 scripts/sram_lead.py "$work/cut_session.txt"
 printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > "$work/bad_power.tsv"
 printf 'u_a\tINVx2_ASAP7_75t_R\t1e-4\t1e-4\t1e-6\t2.01e-4\n' >> "$work/bad_power.tsv"
 printf 'hold1\tBUFx2_ASAP7_75t_R\t1e-4\tn/a\t1e-6\t1e-4\n' >> "$work/bad_power.tsv"

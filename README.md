@@ -93,8 +93,9 @@ a review or a failing test.
 ## Own checks
 
 `signoff` is the sign-off and measures what it measures; these short scripts cover only what it does not.
-Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 14; run 11
-added the view check and run 14 the cell and insertion targets, and every check refused its bad input).
+Each was seen to refuse a bad input (`make negatives`, on the final databases of runs 07 to 15; run 11
+added the view check, run 14 the cell and insertion targets and run 15 the two reports' unreadable
+inputs, and every check refused its bad input).
 
 | Check | What it holds | Make target |
 | --- | --- | --- |
@@ -106,6 +107,7 @@ added the view check and run 14 the cell and insertion targets, and every check 
 | scripts/check_views.py | the LEF, Liberty per corner, netlist and pin order name the same pins with the same directions, and the pins follow the order rule on their edges and layers | `handoff` |
 | scripts/negatives.sh | each check above on a bad input made from the final database or the views | `negatives` |
 | scripts/clock_breakdown.tcl | cells added by each stage, hold buffers by endpoint class and clk insertion by branch (a report, not a pass or fail) | `clock-breakdown` |
+| scripts/sram_lead.py | per lane, how much later than its SRAM the write-back registers are clocked at FF, and the hold buffers on the SRAM inputs, from `make clock-breakdown`'s fast session (a report, not a pass or fail) | `sram-lead` |
 | scripts/power_groups.py | sign-off's per-instance power on the workload grouped by cause: SRAMs, registers, clock gates, tree cells, hold buffers, repair buffers, other logic; its sum must equal sign-off's power_mw (a report, not a pass or fail; it refuses a table that it cannot read) | `power-groups` |
 
 ## Open items
