@@ -116,8 +116,12 @@ inputs, and every check refused its bad input).
   the leaf drivers are clock gate copies of up to 24 flops.
 - At six lanes, the fewest allowed, the block places at 68,343 cells (run 13), against the estimate of
   about 54,000 in the requirements; that is the planned size (doc/plan.rst, Lane count).
-- Every `in_data` bit still takes one hold cell (633 on the inputs in release 1.1, 576 of them on `in_data`). The sample registers' branches
-  are clocked ahead of the mean at SS but behind it at FF, since their wires are longer than most.
+- Every `in_data` bit still takes one hold cell (633 on the inputs in release 1.1, 576 of them on
+  `in_data`). In run 14 the sample registers' branches were clocked ahead of the mean at SS but behind it
+  at FF, since their wires are longer than most; that was not analysed again on run 15.
+- 144 hold buffers sit on the SRAM inputs, 100 of them in lane 2 and 41 in lane 1, where the write-back
+  registers are clocked only 17 to 23 ps (mean) after their SRAM at FF (`make sram-lead`, run 15).
+  Balancing each lane's write-back branches against its SRAM would remove most of them; not tried.
 - Scan chains 0 to 9 cross the DFT zone's empty band between y = 30 and 88 um twice, in links of about 60
   um (longest link 70.5 um, 39 links over 20 um on a placement of this flow).
 - Tree buffers whose centre falls on an SRAM are legalized 18 to 22 um away into the channels.
