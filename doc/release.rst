@@ -114,7 +114,7 @@ checks about 20. Synthesis to placement were run 14's databases, kept by equal c
 minutes from a clean checkout). The stages pin their thread counts, so a rebuild repeats run 15.
 
 Release 1.1's open items are the README's: the clock-pin slew at TT (54.1 ps against 60), one hold cell on
-every ``in_data`` bit, the scan links across the DFT zone's empty band, the tree buffers legalized off the
+every ``in_data`` bit, 144 hold buffers on the SRAM inputs of lanes 1 and 2, the scan links across the DFT zone's empty band, the tree buffers legalized off the
 SRAMs, the idle counter's top value, the register access wording, and the chip-level checks not run.
 
 Release 1.0
