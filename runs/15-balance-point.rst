@@ -340,7 +340,11 @@ build/signoff/release`` ended::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS pinega_bsu: 30 passed; not applicable: frozen, antenna, levels, faults
 
-CI (.ci/run with CI=true and an empty HOME) passed on a fresh clone of 574ee49 in 18.5 minutes. The
+CI (.ci/run with CI=true and an empty HOME) passed on a fresh clone of 574ee49 in 18.5 minutes.
+
+After the release, scripts/sram_lead.py (``make sram-lead``) was added with a bad-input case, and ``make
+negatives`` at ecba17d on run 15's final database passed with every check, the new case among them,
+refusing its bad input. The
 clock-pin slew at TT, 54.1 ps against 60, has less room than release 1.0's 35.2 ps.
 
 Open
