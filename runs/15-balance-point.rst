@@ -344,7 +344,7 @@ CI (.ci/run with CI=true and an empty HOME) passed on a fresh clone of 574ee49 i
 
 After the release, scripts/sram_lead.py (``make sram-lead``) was added with a bad-input case, and ``make
 negatives`` at ecba17d on run 15's final database passed with every check, the new case among them,
-refusing its bad input. The
+refusing its bad input. CI passed again on a fresh clone of 4badaba in 17.5 minutes. The
 clock-pin slew at TT, 54.1 ps against 60, has less room than release 1.0's 35.2 ps.
 
 Open
