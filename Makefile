@@ -13,10 +13,11 @@ PHONY_OWN = negatives
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/functional_eco.mk
 include tb/bench.mk
 
 # What CI runs on every landing
-test: model-test vectors-check function place-ci check-floorplan early reset-x
+test: model-test vectors-check function eco-vectors-check eco-bench place-ci check-floorplan early reset-x
 
 # Reference model and generated cases
 model-test:
