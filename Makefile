@@ -92,7 +92,8 @@ picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash scripts/layout_picture.tcl
 
-# Full sign-off from a clean checkout, then the project's own checks
+# Full sign-off from a clean checkout, then the project's own checks, for release 1.1 and then for the
+# release 1.2 ECO on it
 # The command's verdict and each own check are all reached and reported, and any failure fails the target.
 # The hand-off views are built first, because sign-off compares the committed ones with them.
 signoff: finish
@@ -101,6 +102,11 @@ signoff: finish
 	if $(MAKE) handoff; then echo "make signoff: handoff passed"; else echo "make signoff: handoff FAILED"; status=1; fi; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pinega_bsu -j $(SIGNOFF_CORES) || status=1; \
 	for check in power-groups scan-shift check-slices check-targets reset-x negatives; do \
+	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
+	done; \
+	if $(MAKE) eco-handoff; then echo "make signoff: eco and eco-handoff passed"; else echo "make signoff: eco or eco-handoff FAILED"; status=1; fi; \
+	signoff run $(ECO_CONFIG) --record --out build/signoff/pinega_bsu_eco -j $(SIGNOFF_CORES) || status=1; \
+	for check in eco-power-groups eco-frozen-check eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-negatives; do \
 	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status

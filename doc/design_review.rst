@@ -166,3 +166,66 @@ run 14's tree stage, with the cases worked on trial trees of the new stage on re
      - low
      - The new chains start at most 21 um from their pins.
      - run 14 tree stage
+
+Release 1.2 functional ECO
+--------------------------
+
+The ECO plan and its first patch-stage run were read by a reviewer with no part in them. Rows 1 to 5 are the
+faults found in the plan before any ECO design, rows 6 and 7 those found in the detailed design and its first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 32 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1. A clipped last sample, then a gap. The L2 clock stops and a lane flag held on it stays 1, so
+       CLIP0 is set again after the controller clears it. A compute reset in the gap never reaches the
+       gated flop, and CLIP0 comes back after the reset. A gate-level run from random state fails almost
+       every time.
+     - high
+     - The lane flag leaves the lane only ANDed with the lane's ``stage_l2_valid``, which is on the free
+       clock and reset.
+     - ``registers`` (clear after a clipped last sample and a gap), ``reset_compute`` (resets 5 and 6),
+       sign-off's gate-level bench on the ECO netlist
+   * - 2. The planned route of only the changed nets is the one that ran out of memory on this block (26.4
+       GB at 20 % of the first pass, run 09), and the whole-block route that works reroutes about 79,000
+       nets against a goal of 2,000.
+     - high
+     - Held nets: the unchanged nets become special nets in a scratch session from the DEF, only the
+       changed nets are routed, and their wiring is put back. Tried first on release 1.1's database with
+       test edits.
+     - held-net trial record, nets_rerouted in sign-off's frozen check
+   * - 3. Release 1.1 has 14 chains of 707 flops and 2 of 708. Stitching each new flop into its nearest
+       chain puts CLIP0 and CLIP1 into one chain (709 or 710 flops), and the panel flops were neither
+       counted nor listed under except.
+     - medium
+     - Each new flop goes to the chain still at 707 whose link it lengthens least, never into the cfg_clk
+       run. Every new flop is counted and listed.
+     - check-targets (chains) and scan-shift on the ECO block, sign-off's frozen clock_tree
+   * - 4. One views folder cannot hold both releases: release 1.1's rebuilt check compares
+       views/scan_chains.txt with its own build, and release 1.2 must hand off its new scan definition.
+     - medium
+     - The ECO has its own build folder, its own committed views (``eco/views``) and its own rebuilt
+       rows, and writes a complete scan definition.
+     - sign-off's rebuilt check in both configurations
+   * - 5. With a register after the lane OR, a clipped last sample of panel 0 followed at once by panel 1
+       sets CLIP1 and misses CLIP0.
+     - low
+     - The panel is carried level with L2 and applied at the STATUS flops, so no register stands between
+       the OR and the panel select.
+     - ``subband_symbol`` (clipped last sample, then the other panel in the next cycle)
+   * - 6. The patch stage wrote each chain header as a Tcl list (``chain 0 {scan_in[0]} {scan_out[0]} ...``),
+       which the scan-shift simulation and check-targets refuse, and which would have been handed off.
+     - high
+     - The port names are written as plain words, as in release 1.1.
+     - check-targets and scan-shift on the ECO block
+   * - 7. The repair stage read the new cells' names as Tcl lists, which drops the backslashes of
+       ``g_lane\[k\]``, so the six lane flag flops would have stayed dont_touch. Lane 5's flag flop drives
+       28.4 fF at 360 ps of slew (SS, placement estimate) against a 320 ps limit.
+     - low
+     - Names are split on spaces, and the stage stops unless it finds every listed cell.
+     - repair stage log (cells open to the repair)

@@ -288,3 +288,88 @@ nearest 54,000 placed cells. The requirements give 54,000 as an estimate. At six
 the block places at 68,343 cells (own count, no taps or fill; run 13, the rebuild of release 1.0), and that
 is the planned size. Release 1.0's tree and hold repair then added about 10,000 cells, mostly hold buffers
 on scan and data paths between gated branches of a tree whose branches spread over 150 ps.
+
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 adds the full-scale flags STATUS.CLIP0 and CLIP1 and reads 0x42535502 in ID (see the interface
+specification, section Full-scale flags). Release 1.1 is signed off, so we make the change as a functional
+ECO on its final routed database and leave release 1.1 itself as it is: its RTL, bench, model, cases, flow
+and views stay, and ``make`` still rebuilds and judges it. Everything of release 1.2 lives in
+``eco/`` and ``build/pinega_bsu_eco/``.
+
+Logic
+~~~~~
+
+Each lane forms one flag from its L1 values: any of the four bytes at +127 or -128. The flag flop
+(``stage_l2_clip``) sits on the gated L2 clock beside the products, so it costs no extra gate, but for the
+same reason it keeps its last value through gaps and resets. It therefore leaves the lane only ANDed with the
+lane's own ``stage_l2_valid``, which is on the free clock and reset. Without that AND a clipped last sample
+would set the bit again after every clear. The ingress carries the sample's panel two stages past R7
+(``r8_panel``, ``r9_panel``), level with L2. The registers OR the six lane flags and split them by that panel
+straight into ``status_clip0`` and ``status_clip1``, so no register stands between the lane and the panel
+select, and a clipped last sample of panel 0 followed at once by panel 1 sets CLIP0 only. A sample on the
+pins at the edge of cycle c reaches L2 at the edge ending cycle c + 8 and the STATUS bit one edge later. The
+path from a lane flag to the STATUS flops is one cycle: about 250 um of wire from the lane bands to the
+registers in the south, an AND and a seven-input OR.
+
+The read data that the register port captures (``u_cdc.read_hold``) changes in bits 0 and 1 (ID) and 3 and 4
+(STATUS). Nothing else of release 1.1 changes its next state.
+
+Patch
+~~~~~
+
+``eco/release-1.2.patch`` holds the RTL, bench, model and case changes. ``make eco-src`` applies it without
+fuzz to a copy in ``build/pinega_bsu_eco/src``, and ``make eco-synth`` synthesizes the patched RTL there with
+release 1.1's settings. No tool computes the patch from two netlists, and ABC maps a changed RTL into a
+structurally different netlist (5,502 of 11,330 registers have a cone that differs in structure, though not in
+function), so the changed registers are named by hand in ``eco/changed_registers.txt``: the four
+``read_hold`` bits. ``flow/functional_eco_cones.py`` takes the fan-in cone of those and of every new register
+from the patched netlist, back to registers, ports and tie cells. Register names match between the netlists,
+gate and net names do not, so a cone input is named by the register pin or port that drives it. Buffers are
+passed through, since synthesis buffers the high-fanout L1 outputs, and copying those trees would add about
+600 cells. The cones hold 309 gates and 10 flops. Sign-off's equivalence check against the patched netlist is
+the proof that the patch is complete.
+
+Patch stage
+~~~~~~~~~~~
+
+``flow/functional_eco.tcl`` creates the cells in release 1.1's final database, reconnects the four
+``read_hold`` inputs and sweeps every gate that then drives nothing (15 in the first run). The new flops are
+the scan twins of what synthesis mapped (SDFHx1).
+
+Each new flop is clocked from the nearest leaf driver of its own branch: the L2 gate's copies in its lane,
+or the ``clk`` leaf buffers for the panel and STATUS flops. The tree stage cuts leaf groups of at most 24
+flops, and a group may take one more, which adds about 4 % to its driver's load and keeps the clock-pin slew
+well under the limit. The flop is placed at its group's centroid, and the cone gates settle between their
+pins.
+
+Release 1.1 has 14 chains of 707 flops and 2 of 708. Each new flop goes into the chain still at 707 whose
+link between two ``clk`` flops it lengthens least, so the 10 flops make 10 chains of 708 and the 16 chains
+stay within one flop. The cfg_clk run of chain 15 and the port links are never used, and the flop takes the
+scan-enable net of the flop after it. The stage writes a complete new scan definition.
+
+New cells are placed with every start cell locked. Fill and decap cells are taken out for the legalizer, put
+back under their own names where no new cell now stands, and the gaps are filled again.
+
+Route and repair
+~~~~~~~~~~~~~~~~
+
+A detailed route of only the changed nets with every other wire kept in the router ran out of memory on this
+block (run 09), and a whole-block route on guides reroutes about 79,000 nets. The route stage
+(``flow/functional_eco_route.tcl``) therefore uses held nets: in a scratch session from the DEF, every
+unchanged net becomes a special net with its wires as special wires, only the changed nets are routed, and
+their wiring is put back into the database. The changed nets are the new nets, the nets that gained or lost a
+pin (cone inputs, clock leaves, scan links, scan enables) and the inputs of swept gates. The router does not
+check its new wires against every rule of the held shapes, so after each round the block is checked in
+20 um boxes around the new wires, and a held net in a mark with a new wire is routed again in the next
+round. A round's detailed route stops after 8 iterations, because a violation against a held wire does not
+go away with more of them, and the stage allows 16 rounds. In run 16 the 589 nets took 14 rounds, and
+sign-off counted 842 rerouted nets.
+
+The repair stage (``flow/functional_eco_repair.tcl``) extracts the routed block, times it, and repairs
+design rules, setup and hold with a 10 ps margin. Only the nets that new cells drive are open, and every other
+net and every start cell is dont_touch, except the start cells that load those nets, since a hold buffer goes
+before a load pin. The stage stops if the repair resizes a start cell. Its cells are placed and routed as
+above. In run 16 it added 3 buffers for slew and 2 hold buffers and sized one flag flop up, so the ECO adds
+324 cells in all.

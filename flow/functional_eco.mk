@@ -12,7 +12,8 @@ ECO_COPIED = rtl tb model tests design.json
 ECO_CONFIG = signoff/pinega_bsu_eco.toml
 ECO_THREADS ?= 8
 
-.PHONY: eco-src eco-bench eco-synth eco-patch eco eco-handoff eco-views eco-vectors-check eco-function
+.PHONY: eco-src eco-bench eco-synth eco-patch eco eco-handoff eco-views eco-vectors-check eco-function \
+  eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-negatives eco-frozen-check eco-power-groups
 
 # Patched sources
 # The copy is made again only when the patch or a copied file changes by content. patch runs without fuzz, so
@@ -69,8 +70,109 @@ $(ECO_RESULTS)/eco_cones.txt: eco-synth $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ROOT)
 
 $(ECO_RESULTS)/eco_1_patch.odb: $(ECO_RESULTS)/eco_cones.txt $(ECO_START_DB) $(FLOW_DIR)/functional_eco.tcl \
   $(FLOW_DIR)/functional_eco_place.tcl
+	rm -f $(ECO_WORK)/eco_times.txt
+	$(call eco_time,patch,start)
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco.tcl RUN_LOG_NAME_STEM=eco_1_patch \
 	  ECO_START_DB=$(ECO_START_DB) ECO_CONES=$< ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.txt ECO_LEAF_LIMIT=25
+	$(call eco_time,patch,end)
 
 eco-patch: $(ECO_RESULTS)/eco_1_patch.odb
 endif
+
+# Route, repair, route and final stages
+# The route stage routes only the listed nets and holds every other wire (flow/functional_eco_route.tcl). The
+# repair stage mends hold, slew and capacitance on the ECO's nets from the extracted wires, and its own new
+# cells are routed the same way.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
+ECO_ROUTE_ITERATIONS = 8
+ECO_ROUTE_ROUNDS = 16
+
+ifneq ($(abspath $(FLOW_WORK)),$(abspath $(ECO_WORK)))
+# Each stage's start and end, for the time from release 1.1's database to the views
+eco_time = echo "$$(date +%s) $(1) $(2)" >> $(ECO_WORK)/eco_times.txt
+
+eco_route = $(call eco_time,$(basename $(notdir $(3))),start); if [ -s $(2) ]; then \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco_route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) \
+	    ECO_ROUTE_DB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3) ECO_ROUTE_WORK=$(ECO_WORK)/route_$(basename $(notdir $(3))) \
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
+	else echo "eco: no nets to route"; cp $(1) $(3); fi; $(call eco_time,$(basename $(notdir $(3))),end)
+
+$(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_patch.odb $(FLOW_DIR)/functional_eco_route.tcl
+	$(call eco_route,$<,$(ECO_RESULTS)/eco_changed_nets.txt,$@)
+
+$(ECO_RESULTS)/eco_3_repair.odb: $(ECO_RESULTS)/eco_2_route.odb $(FLOW_DIR)/functional_eco_repair.tcl
+	$(call eco_time,repair,start)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair \
+	  ECO_REPAIR_IN=$< ECO_NEW_CELLS=$(ECO_RESULTS)/eco_new_cells.txt \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(call eco_time,repair,end)
+
+$(ECO_RESULTS)/eco_4_route.odb: $(ECO_RESULTS)/eco_3_repair.odb $(FLOW_DIR)/functional_eco_route.tcl
+	$(call eco_route,$<,$(ECO_RESULTS)/eco_repair_nets.txt,$@)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_4_route.odb $(FLOW_DIR)/functional_eco_final.tcl
+	$(call eco_time,final,start)
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco_final.tcl RUN_LOG_NAME_STEM=eco_5_final ECO_FINAL_IN=$<
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/pin_order.tsv $(ECO_RESULTS)/pin_order.tsv
+	$(ECO_ORFS) do-gds
+	$(call eco_time,final,end)
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+# Hand-off views of release 1.2, built as release 1.1's from the ECO's final database
+eco-handoff: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory handoff FLOW_WORK=$(ECO_WORK)
+	@$(call eco_time,handoff,end)
+
+eco-views: eco-handoff
+	@$(call eco_time,views,end)
+	mkdir -p $(FLOW_ROOT)/eco/views
+	cp $(addprefix $(ECO_WORK)/handoff/,$(HANDOFF_TEXT)) $(FLOW_ROOT)/eco/views/
+endif
+
+# The gates that the patch stage swept must be the ones that signoff/pinega_bsu_eco.toml lists under
+# [frozen] except.
+eco-frozen-check:
+	python3 -c "$$ECO_FROZEN_CHECK" $(ECO_CONFIG) $(ECO_RESULTS)/eco_removed_cells.txt
+
+define ECO_FROZEN_CHECK
+import re, sys, tomllib
+listed = set(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])
+swept = set(line.split()[0] for line in open(sys.argv[2]) if line.split()[1:] != ["spacer"])
+gates = set(name for name in listed if re.fullmatch(r"_\d+_", name))
+if gates != swept:
+    sys.exit(f"eco-frozen-check: the patch swept {sorted(swept - gates)} that [frozen] does not list, and [frozen] lists {sorted(gates - swept)} that it did not sweep")
+print(f"eco-frozen-check: the {len(swept)} swept gates are those listed under [frozen] except")
+endef
+export ECO_FROZEN_CHECK
+
+# Own checks on the ECO block, each as for release 1.1
+eco-scan-shift:
+	SCAN_SHIFT_BUILD=build/scan_shift_eco scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt
+
+eco-check-slices:
+	SLICES_DB=$(ECO_RESULTS)/6_final.odb timeout 900 openroad -no_init -no_splash -exit scripts/check_slices.tcl
+
+eco-check-targets:
+	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(ECO_RESULTS)/6_final.odb
+
+eco-reset-x: eco-src
+	RESET_X_RTL='$(ECO_RTL)' scripts/reset_x.sh
+
+# Each own check once on a bad input made from the ECO block, and the [frozen] list check on a list that
+# lacks the first swept gate
+eco-negatives:
+	RESET_X_RTL='$(ECO_RTL)' scripts/negatives.sh $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/handoff
+	mkdir -p build/negatives_eco
+	sed "0,/\"_[0-9]*_\",/s///" $(ECO_CONFIG) > build/negatives_eco/pinega_bsu_eco.toml
+	if python3 -c "$$ECO_FROZEN_CHECK" build/negatives_eco/pinega_bsu_eco.toml $(ECO_RESULTS)/eco_removed_cells.txt; then \
+	  echo "NEGATIVES FAIL eco-frozen-check passed a [frozen] list without a swept gate"; exit 1; fi
+	@echo "eco-negatives: eco-frozen-check refused the short list"
+
+# Power by cause, from the ECO's sign-off run
+eco-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_GROUPS_FROM=build/signoff/pinega_bsu_eco SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	  FLOW_WORK=$(ECO_WORK)

@@ -379,7 +379,7 @@ foreach line $header {
 }
 foreach chain $order {
   set length [dict get $lengths $chain]
-  puts $chain_file "chain $chain [dict get $ports $chain] length $length inversions $length"
+  puts $chain_file "chain $chain [join [dict get $ports $chain] " "] length $length inversions $length"
   foreach cell [dict get $chains $chain] {
     puts $chain_file [join $cell " "]
   }
@@ -393,7 +393,7 @@ close $chain_file
 foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
-set dropped [eco_legalize $block $new_cells]
+set dropped [eco_legalize $block $new_cells ECO_FILL_P_]
 global_connect
 
 # Changed nets lose their wires, and the route stage takes them

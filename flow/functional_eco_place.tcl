@@ -8,7 +8,7 @@ proc eco_overlaps {box other} {
         [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}
 }
 
-proc eco_legalize {block cells} {
+proc eco_legalize {block cells prefix} {
   set spacers {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -78,7 +78,7 @@ proc eco_legalize {block cells} {
     if {$name ni $dropped} continue
     set width [[$db findMaster $master] getWidth]
     set free [list [list $x [expr {$x + $width}]]]
-    # Taken-out fill overlaps only ECO cells and the fillers added so far.
+    # Taken-out fill overlaps only the cells placed here and the fillers added so far.
     foreach inst [concat $cells $new_fill] {
       set box [$inst getBBox]
       if {[$box yMin] > $y || [$box yMax] <= $y} continue
@@ -101,7 +101,7 @@ proc eco_legalize {block cells} {
         foreach filler $fillers {
           lassign $filler filler_width filler_master
           if {$from + $filler_width <= $to} {
-            set inst [odb::dbInst_create $block $filler_master ECO_FILL_[incr added]]
+            set inst [odb::dbInst_create $block $filler_master ${prefix}[incr added]]
             lappend new_fill $inst
             $inst setOrient $orient
             $inst setLocation $from $y

@@ -187,3 +187,12 @@ named. Area is standard cells without taps and fill.
      - 0
      - 0 (router), 0 (DRC)
      - 71,010 final, 10,598 final area
+   * - 16 release 1.2 functional ECO, first pass (stage by stage on run 15's build)
+     - e4419da (sources and patch stage), the commit of run 16's record (route, repair, views)
+     - ECO, views and sign-off (FAIL: 1 corner spacing, record)
+     - +18.0 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     -
+     - 1
+     - 71,277, 10,627

@@ -31,6 +31,37 @@ max = 62.2
 figure = "cell_area_um2"
 max = 10800
 
+# Release 1.1's final database, against which the ECO may add only its own cells
+# The ten new flops join the clock tree as sinks of existing leaf drivers, and the fifteen gates of release
+# 1.1's read-data cones that the patch left without a load are swept. make eco-frozen-check holds this list to
+# what the patch stage removed. A bus bit's brackets are matched by '*'.
+[frozen]
+start = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "g_lane*.u_lane.stage_l2_clip$_DFF_P_",
+  "u_ingress.r8_panel$_DFF_P_",
+  "u_ingress.r9_panel$_DFF_P_",
+  "u_regs.status_clip0$_SDFF_PN0_",
+  "u_regs.status_clip1$_SDFF_PN0_",
+  "_112180_",
+  "_112181_",
+  "_112182_",
+  "_112183_",
+  "_112184_",
+  "_112185_",
+  "_112190_",
+  "_112191_",
+  "_112192_",
+  "_112193_",
+  "_112195_",
+  "_112196_",
+  "_112197_",
+  "_112198_",
+  "_112199_",
+]
+reason = "the release 1.2 flag flops are new sinks of the clock tree, and the swept gates drove only the old read data of ID and STATUS"
+
 [[macro]]
 name = "fakeram_256x128"
 

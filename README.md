@@ -14,6 +14,37 @@ The picture is the routed block of run 15 (release 1.1): the six SRAMs in two ro
 ingress and egress along the west pins, the bit-sliced DFT and lane columns beside them, and the selector
 and control in the south.
 
+## Release 1.2 (in progress, not released)
+
+Release 1.2 adds the STATUS full-scale flags CLIP0 and CLIP1 and reads 0x42535502 in ID (doc/interface.rst,
+Full-scale flags). It is made as a functional ECO on release 1.1's final database, and release 1.1 stays as
+it is: `make` still builds and judges release 1.1 from rtl/, tb/, tests/cases/ and flow/, and its views stay
+in views/. The release 1.2 change to RTL, bench, model and cases is eco/release-1.2.patch, which `make
+eco-src` applies to a copy in build/pinega_bsu_eco/src. `make eco` synthesizes the patched RTL, copies the
+changed cones into release 1.1's database, routes only the changed nets with every other wire held, repairs
+the ECO's own nets and writes the GDS. `make eco-views` writes release 1.2's views into eco/views/, and
+signoff/pinega_bsu_eco.toml judges the result with the same locked limits. doc/plan.rst (Release 1.2
+functional ECO) gives the method.
+
+Run 16 (runs/16-release-1.2-eco-first.rst) built the ECO once, stage by stage in the working checkout on
+release 1.1's build, not from a clean checkout. Its sign-off run on the ECO block (`signoff run signoff/pinega_bsu_eco.toml`,
+without --record) passed 29 checks, equivalence with the patched netlist and the frozen table among them,
+met every goal, and failed two: routing, with one corner spacing on M2 between a held clock wire and a new
+flop, and record, since runs/signoff.csv has no release 1.2 rows yet. Both stand in signoff/pending. Setup
+is +18.0 ps and hold +7.9 ps. Release 1.2 is not
+signed off and not released.
+
+| Target | Release 1.1 (run 15) | Release 1.2 target | Run 16 |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations | FAIL, 29 passed: routing (1 corner spacing), record |
+| cells_added (frozen) | | at most 500 | 324 |
+| cells_moved (frozen) | | 0 | 0 |
+| nets_rerouted (frozen) | | at most 2,000 | 842 |
+| power_mw | 61.714 | at most 62.2 | 61.76 |
+| cell_area_um2 | 10,598 | at most 10,800 | 10,627 |
+| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 12 of 708 and 4 of 707, scan-shift passed, 21.1 um |
+| Own checks on the ECO block | pass | check-targets, check-slices, reset-x, negatives | check-targets 14 of 14, check-slices, scan-shift, reset-x and the frozen list passed; negatives not run |
+
 ## Release 1.1
 
 Release 1.1 recovers the area and power that release 1.0 spent in its clock tree, its hold repair and its
