@@ -163,8 +163,10 @@ eco-reset-x: eco-src
 	RESET_X_RTL='$(ECO_RTL)' scripts/reset_x.sh
 
 # Each own check once on a bad input made from the ECO block, and the [frozen] list check on a list that
-# lacks the first swept gate
+# lacks the first swept gate. The floorplan check's bad input comes from release 1.1's placed database, which
+# the ECO shares.
 eco-negatives:
+	ln -sf $(FLOW_RESULTS)/3_3_place_gp.odb $(ECO_RESULTS)/3_3_place_gp.odb
 	RESET_X_RTL='$(ECO_RTL)' scripts/negatives.sh $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/handoff
 	mkdir -p build/negatives_eco
 	sed "0,/\"_[0-9]*_\",/s///" $(ECO_CONFIG) > build/negatives_eco/pinega_bsu_eco.toml

@@ -7,6 +7,50 @@ checkout on release 1.1's build of run 15, whose stages make kept by equal conte
 clean checkout. Its stages were started one at a time while the scripts were written, so the run is not
 the single ``make signoff`` that release 1.2 needs.
 
+Held-net trial on release 1.1's database
+----------------------------------------
+
+Before the ECO, the route stage was tried on release 1.1's final block with eight test cells: four BUFx2 (an
+SRAM data input of lane 2, an SRAM address of lane 4, two nets in the channel between lanes 1 and 2), a
+hold buffer before a lane 3 flop, an AND2 before a NAND2 input, a DFFHQNx1 on a ``clk`` leaf net and an
+SDFHx1 put into a scan link of lane 0. The routed nets come back through ``read_def -floorplan_initialize``
+of a DEF with only those nets and the new vias: ``read_def -incremental`` drops a NETS section without a
+word. An independent DEF parser found the held shapes equal to the regular wiring of all 72,355 nets.
+
+The first version routed the 20 changed nets in 5 min 37 s (4.6 GB) with 0 router violations, but sign-off
+failed it::
+
+    fail rules/Short/M2: 3 ... _004285_ and inst:eco_trial_flop_leaf at 23.682 16.893 um, ...
+    fail rules/Corner_Spacing/M3: 1 ... _029714_ and _029718_ at 43.407 201.450 um
+
+The router takes held wires and cells both as fixed and never checks one against the other, nor its own
+patches against held wires. The script now routes again every net whose wires come closer than the layer
+spacing to a cell on a listed net, checks the spliced block around the new wires, and routes the held nets
+in marks again in further rounds. Keeping the neighbours as routed nets instead (2,328 of them) ended with
+175 router violations after 27 minutes and 10 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Peak memory
+   * - Patch (edits, placement, fill)
+     - 21 s
+     - 0.75 GB
+   * - Route, 6 rounds, 29 nets (20 listed, 9 released)
+     - 15 min 35 s
+     - 4.9 GB
+   * - Sign-off frozen: cells_added, removed, moved, nets_rerouted
+     - 8, 0, 0, 29
+     -
+   * - Sign-off routing
+     - pass: 0 opens, 0 shorts, 0 rule violations
+     -
+
+Fill and decap cells are not counted by the frozen check. A larger trial of about 200 nets took 19 min 34 s
+and 9.5 GB and ended with 0 violations after releasing 4 held nets.
+
 Patch stage
 -----------
 
@@ -149,7 +193,9 @@ stand in signoff/pending.
      - within one flop
 
 Own checks on the ECO block: check-targets passed 14 of 14, and check-slices, scan-shift (16 chains,
-181,252 scan_out bits), reset-x on the patched RTL and the frozen list check passed. CI's part on the
+181,252 scan_out bits), reset-x on the patched RTL and the frozen list check passed. ``make eco-negatives``
+passed: each own check refused its bad input made from the ECO block, and the frozen list check refused a
+list without the first swept gate. CI's part on the
 patched sources (lock, design, bench) passed in 20 s of bench time.
 
 Not run or open
@@ -157,8 +203,7 @@ Not run or open
 
 * The full ``make signoff`` from a clean checkout beside the lock, and the release runs of both
   configurations.
-* ``make eco-negatives`` and ``make eco-power-groups`` were not run.
-* The held-net trial on release 1.1's database with test edits has its own record to come.
+* ``make eco-power-groups`` was not run.
 * The time from release 1.1's final database to the views was not measured in one piece here, since the
   stages were rerun by hand: patch 1 minute, route 66 minutes in the first pass and 12 in its resumption,
   repair 2 minutes, second route 8 minutes, final and GDS 1 minute, views 12 minutes.

@@ -43,7 +43,7 @@ signed off and not released.
 | power_mw | 61.714 | at most 62.2 | 61.76 |
 | cell_area_um2 | 10,598 | at most 10,800 | 10,627 |
 | Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 12 of 708 and 4 of 707, scan-shift passed, 21.1 um |
-| Own checks on the ECO block | pass | check-targets, check-slices, reset-x, negatives | check-targets 14 of 14, check-slices, scan-shift, reset-x and the frozen list passed; negatives not run |
+| Own checks on the ECO block | pass | check-targets, check-slices, reset-x, negatives | check-targets 14 of 14, check-slices, scan-shift, reset-x, the frozen list and negatives passed |
 
 ## Release 1.1
 
