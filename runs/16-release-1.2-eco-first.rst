@@ -198,6 +198,9 @@ passed: each own check refused its bad input made from the ECO block, and the fr
 list without the first swept gate. CI's part on the
 patched sources (lock, design, bench) passed in 20 s of bench time.
 
+CI (``.ci/run`` with CI=true and an empty HOME) passed on a fresh clone of 30e29a7 in 14 minutes, the
+patched sources' lock, design and bench included.
+
 Not run or open
 ---------------
 
