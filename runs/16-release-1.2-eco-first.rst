@@ -48,8 +48,10 @@ in marks again in further rounds. Keeping the neighbours as routed nets instead 
      - pass: 0 opens, 0 shorts, 0 rule violations
      -
 
-Fill and decap cells are not counted by the frozen check. A larger trial of about 200 nets took 19 min 34 s
-and 9.5 GB and ended with 0 violations after releasing 4 held nets.
+Fill and decap cells are not counted by the frozen check. A larger trial, 102 cells and 206 nets, took all
+8 rounds that the script then allowed (41 min 41 s, 9.5 GB): 262 nets routed, 56 of them released, 0 router
+violations, and sign-off's frozen check read 102 cells added, none moved and 261 nets rerouted, with its
+routing check passing. No DRT-1231 was met in either trial, so that path of the script is untested.
 
 Patch stage
 -----------
