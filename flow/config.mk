@@ -95,8 +95,8 @@ export HOLD_SLACK_MARGIN = 10
 # Margins for routing
 # Run 06 lost 22 ps of setup and about 25 ps of hold from global route to the routed, extracted block
 # (WNS +3.1 ps to -18.7 ps; hold -14.7 ps at sign-off with a 10 ps margin), so repair aims 25 ps of setup
-# and 20 ps of hold above zero. Two clock-gate enables ended 2 % over the Liberty slew limit at SS: the
-# design repair keeps 10 % below it.
+# above zero. Hold repair aims HOLD_SLACK_MARGIN (10 ps) above zero, as at the tree. Two clock-gate enables
+# ended 2 % over the Liberty slew limit at SS: the design repair keeps 10 % below it.
 export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 10
 
