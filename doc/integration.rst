@@ -362,7 +362,7 @@ cycle.
    * - ``rpt_*``
      - ``rpt_valid`` is low and ``rpt_data`` is zero from the first ``clk`` edge after the fall. The first
        report belongs to a window that closed after the reset. With one sample at E3 and a slot change at
-       E4, the earliest case, ``rpt_valid`` rises at E132.
+       E4, the earliest case, ``rpt_valid`` rises at E132 at six lanes (E162 at eight).
      - Not affected.
    * - ``cfg_req``, ``cfg_ack``
      - A request waits through the reset without acknowledge and is served at E3 of ``clk``.

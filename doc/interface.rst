@@ -25,7 +25,8 @@ Clocks and resets
      - Compute-domain reset, active low, asynchronous at the pin.
    * - ``cfg_clk``
      - in
-     - Configuration clock, 250 MHz, asynchronous to ``clk``. The register port is on it.
+     - Configuration clock, 250 MHz, asynchronous to ``clk``. The register port is on it. It may stop between
+       accesses, while ``cfg_req`` and ``cfg_ack`` are low.
    * - ``cfg_rst_n``
      - in
      - Configuration-domain reset, active low, asynchronous at the pin.
@@ -81,10 +82,12 @@ Beamspace output
 ----------------
 
 ``bs_valid``, ``bs_slot``, ``bs_symbol``, ``bs_panel``, ``bs_carrier``, ``bs_subband`` and ``bs_data`` repeat
-the input stream with its tags, exactly 8 cycles later. A sample on the input pins at the rising edge of
-cycle c is on the output pins during cycle c + 8. ``bs_data[64b +: 64]`` is beam b of both polarizations, in
-the same order as the input (H I, H Q, V I, V Q). While ``bs_valid`` is low, data and tags hold the values of
-the last valid sample.
+the input stream with its tags, exactly 8 cycles later. Cycle c ends at the rising edge at which the sample
+is on the input pins. The sample is on the output pins from the seventh rising edge after that one, and the
+receive block takes it at the eighth, so it is on the pins during cycle c + 8. Every cycle figure below
+counts this way. ``bs_data[64b +: 64]`` is beam b of both polarizations, in the same order as the input (H I,
+H Q, V I, V Q). While ``bs_valid`` is low, data and tags hold the values of the last valid sample, also
+across a compute reset. Before the first valid sample after power-up they are unknown.
 
 For each polarization the beams are the unnormalized 8-point DFT over the ports,
 
@@ -138,7 +141,8 @@ subband ends the subband before it. A start is handled as follows:
 3. If CTRL.ENABLE is 0 when the subband starts, the subband is not accumulated.
 4. If fewer than 12 valid samples have arrived since the last accepted start, the subband is not
    accumulated and STATUS.SHORT is set. The first start after a close or a compute reset is exempt,
-   whether it is accepted or not. Later starts count from the last accepted start, across a close.
+   whether it is accepted or not. Later starts count from the last accepted start, across a close. Until a
+   start has been accepted after a compute reset, no start is SHORT.
 5. Otherwise the start is accepted. The sum starts from the entry that the window holds for that address,
    or from zero if the window has not written that address since it was opened.
 
@@ -249,7 +253,8 @@ Overrun
 The selector always works on the window that the next close will open for writing. If that close comes
 before the selector has finished, the reports that are not yet formed are dropped, STATUS.OVERRUN is set and
 DROPS counts them. A report that is already formed (on ``rpt_data`` with ``rpt_valid`` high, or waiting right
-behind it) is still delivered. So the reports of an overrun window are always the first n of its full list,
+behind it) is still delivered. It counts as formed if it is there in the cycle in which the close changes
+WINDOW. So the reports of an overrun window are always the first n of its full list,
 in order, and DROPS grows by the rest. The selector then starts on the window just closed.
 
 With SRS in every slot there are 500,000 cycles between closes, against at most 14,400 for a full window of 72
@@ -292,8 +297,8 @@ All ports are on ``cfg_clk``. An access follows the four-phase handshake:
 4. The block lowers ``cfg_ack``. The master may raise ``cfg_req`` again from the next cycle on.
 
 ``cfg_rdata`` is the register's value before the access, for reads and writes alike. It is zero after a
-configuration reset and holds its value while ``cfg_ack`` is low. An access takes about 10 ``cfg_clk`` cycles
-from request to acknowledge. Accesses are performed in order, and a write is in effect for every later
+configuration reset and holds its value while ``cfg_ack`` is low. With ``clk`` at 1.0 GHz, ``cfg_ack`` rises
+at the fourth rising edge of ``cfg_clk`` after the one that first samples ``cfg_req`` high. Accesses are performed in order, and a write is in effect for every later
 access. A request raised while ``cfg_ack`` is still high breaks the protocol, and its outcome is undefined.
 
 Registers
@@ -352,6 +357,11 @@ Other addresses read as 0, and writes to them are ignored. Bits not listed read 
 ENABLE and the shifts are taken at subband starts, so a change never splits a subband. IDLE is in effect
 from the cycle after the write.
 
+A start on the input pins in cycle c sets SHORT or RANGE, and OPEN, in cycle c + 4. A close by an ``in_slot``
+change in cycle c changes WINDOW and clears OPEN in cycle c + 3 and sets BUSY in cycle c + 4, and an overrun
+that it causes sets OVERRUN and adds to DROPS in cycle c + 5. An idle close counts from the cycle in which
+the count reaches IDLE. A read whose ``cfg_req`` rises in that cycle or later sees the change.
+
 Full-scale flags
 ~~~~~~~~~~~~~~~~
 
@@ -367,8 +377,8 @@ For example, at a shift of 8 a value of 32,384 (126.5 x 256) rounds to 127 and s
 rounds to 126 and does not. At the other end, -32,640 (-127.5 x 256) rounds to -128 and sets it, and -32,639
 rounds to -127. At a shift of 0 every value from 127 up and from -128 down sets it.
 
-A sample on the input pins at the rising edge of cycle c sets its flag in cycle c + 10, two cycles after it
-is on the beamspace output. A read whose ``cfg_req`` rises in cycle c + 10 or later (counted in ``clk``) returns
+A sample on the input pins in cycle c sets its flag in cycle c + 10, two cycles after it is on the
+beamspace output. A read whose ``cfg_req`` rises in cycle c + 10 or later (counted in ``clk``) returns
 the bit set. The flags are cleared only by a write of 1 and by the compute reset. A configuration reset
 keeps them, and a sample that is still in the lanes when the compute reset comes sets nothing.
 
@@ -409,7 +419,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every register of the compute domain returns to its reset value, windows and sums are emptied, and
+     - Every register of the register map returns to its reset value, windows and sums are emptied, and
        samples and reports in flight are lost. ``bs_valid`` and ``rpt_valid`` go low at the first rising edge of
        ``clk`` after ``rst_n`` falls and stay low until samples arrive again. ``in_valid`` is ignored during the
        reset. A register access that arrives during the reset waits without acknowledge and is served after

@@ -122,7 +122,7 @@ and the capture registers and the selector datapath by the selector's schedule. 
 ``scan_en`` as its test enable.
 
 The ``clk`` tree is our own (flow/clock_tree.tcl) and is built from the leaves up. Each clock gate's
-registers are cut at count medians into groups of at most 24 flops within 24 um, and every group gets its
+registers are taken in scan chain order and cut into groups of at most 24 flops within 24 um, and every group gets its
 own copy of the gate, with the same enable and test enable, at the group's centroid. Ungated registers get
 a buffer per group in the same way. So every flop sits exactly one leaf driver below the tree, whether its
 gate clocks 12 flops or 524, and the big gates of the DFT columns and the egress no longer hang deep

@@ -158,9 +158,8 @@ inputs, and every check refused its bad input).
 - Tree buffers whose centre falls on an SRAM are legalized 18 to 22 um away into the channels.
 - The idle counter at its top value (2^20 - 1 cycles without a sample) is the one branch that no bench run
   reaches. A run would need a million idle cycles, which gate-level simulation would repeat eight times.
-- The interface specification gives about 10 cfg_clk cycles for a register access, and the RTL acknowledges
-  within 4 edges of taking a request (with clk at 1 GHz); a repeated write to CMD, STATUS or DROPS after a
-  configuration reset may act twice. Both are noted in the integration notes.
+- A repeated write to CMD, STATUS or DROPS after a configuration reset may act twice. This is noted in the
+  integration notes.
 - Not run: timing of a chip against the views, and a chip router's access to the pins inside the
   abstract's blockage.
 
