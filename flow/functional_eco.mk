@@ -134,18 +134,22 @@ eco-views: eco-handoff
 endif
 
 # The gates that the patch stage swept must be the ones that signoff/pinega_bsu_eco.toml lists under
-# [frozen] except.
+# [frozen] except, and every register that it replaced must be listed there too.
 eco-frozen-check:
 	python3 -c "$$ECO_FROZEN_CHECK" $(ECO_CONFIG) $(ECO_RESULTS)/eco_removed_cells.txt
 
 define ECO_FROZEN_CHECK
 import re, sys, tomllib
 listed = set(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])
-swept = set(line.split()[0] for line in open(sys.argv[2]) if line.split()[1:] != ["spacer"])
+removed = [line.split() for line in open(sys.argv[2]) if line.strip()]
+swept = set(words[0] for words in removed if words[1:] not in (["spacer"], ["replaced"]))
+replaced = set(words[0].replace("\\", "") for words in removed if words[1:] == ["replaced"])
 gates = set(name for name in listed if re.fullmatch(r"_\d+_", name))
 if gates != swept:
     sys.exit(f"eco-frozen-check: the patch swept {sorted(swept - gates)} that [frozen] does not list, and [frozen] lists {sorted(gates - swept)} that it did not sweep")
-print(f"eco-frozen-check: the {len(swept)} swept gates are those listed under [frozen] except")
+if replaced - listed:
+    sys.exit(f"eco-frozen-check: [frozen] does not list the replaced registers {sorted(replaced - listed)}")
+print(f"eco-frozen-check: the {len(swept)} swept gates are those listed under [frozen] except, with the {len(replaced)} replaced registers")
 endef
 export ECO_FROZEN_CHECK
 

@@ -52,6 +52,7 @@ proc reference_net {block reference} {
 # New cells and their connections
 set new_cells {}
 set new_registers {}
+set replaced {}
 set reconnected {}
 set cones [open $::env(ECO_CONES)]
 while {[gets $cones line] >= 0} {
@@ -71,6 +72,23 @@ while {[gets $cones line] >= 0} {
       set inst [odb::dbInst_create $block [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$flavor"] $name]
       lappend new_cells $inst
       lappend new_registers [list $inst $clock_kind $clock_name]
+    }
+    replace {
+      # A replacing register starts on the old one's place and clock, which stays balanced, and stays out of
+      # the chains as the old one did.
+      lassign $words - old_name name master
+      set old [$block findInst $old_name]
+      if {$old eq "NULL"} {
+        error "eco: no register $old_name to replace"
+      }
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient [$old getOrient]
+      $inst setLocation {*}[$old getLocation]
+      set clock [[$old findITerm CLK] getNet]
+      [$inst findITerm CLK] connect $clock
+      mark_changed $clock
+      lappend new_cells $inst
+      lappend replaced [list $old $inst]
     }
     connect {
       lassign $words - name pin
@@ -95,12 +113,30 @@ while {[gets $cones line] >= 0} {
   }
 }
 close $cones
-puts "eco: [llength $new_cells] new cells, [llength $new_registers] of them registers, [llength $reconnected] registers reconnected"
+
+# Replaced registers leave, and the nets on their inputs go to the sweep
+set removed {}
+set replaced_names {}
+foreach pair $replaced {
+  lassign $pair old inst
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    mark_changed $net
+    if {[$iterm isInputSignal]} {
+      lappend reconnected $net
+    }
+  }
+  dict set replaced_names [$old getName] [$inst getName]
+  lappend removed "[$old getName] replaced"
+  odb::dbInst_destroy $old
+}
+puts "eco: [llength $new_cells] new cells, [llength $new_registers] of them registers, [llength $replaced] replacing registers, [llength $reconnected] nets to sweep from"
 
 # Sweep
 # A gate whose outputs drive nothing is removed, and then the gates before it, until every gate left drives
 # something. Registers, clock gates and macros stay.
-set removed {}
 set pending $reconnected
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -137,7 +173,7 @@ while {[llength $pending]} {
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
 }
-puts "eco: [llength $removed] dead gates swept"
+puts "eco: [expr {[llength $removed] - [llength $replaced]}] dead gates swept"
 
 # Every new net has one driver and a load
 foreach net [$block getNets] {
@@ -187,11 +223,17 @@ proc pin_centroid {inst} {
 
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set movable {}
 foreach inst $new_cells {
+  if {[lsearch -exact [lmap pair $replaced {lindex $pair 1}] $inst] < 0} {
+    lappend movable $inst
+  }
+}
+foreach inst $movable {
   $inst setLocation {*}$middle
 }
 for {set pass 0} {$pass < 40} {incr pass} {
-  foreach inst $new_cells {
+  foreach inst $movable {
     set place [pin_centroid $inst]
     if {[llength $place]} {
       $inst setLocation {*}$place
@@ -262,7 +304,7 @@ foreach line $clock_report {
 
 # Gates settle again between the placed registers and the start cells
 set gates {}
-foreach inst $new_cells {
+foreach inst $movable {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
@@ -300,7 +342,11 @@ while {[gets $chain_file line] >= 0} {
       dict lappend chains $chain $words
     }
     nonscan {
-      lappend tail $line
+      set name [lindex $words 1]
+      if {[dict exists $replaced_names $name]} {
+        set name [dict get $replaced_names $name]
+      }
+      lappend tail "nonscan $name [lindex $words 2]"
     }
     default {
       if {[string match "#*" $line]} {

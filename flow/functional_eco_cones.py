@@ -4,7 +4,8 @@
 usage: functional_eco_cones.py PATCHED_NETLIST RELEASE_NETLIST REGISTERS_FILE OUTPUT
 
 REGISTERS_FILE names the changed registers of release 1.1 as the netlists name them, one per line (# starts
-a comment).
+a comment). A line of two names gives a release register and the patched register that replaces it: the new
+one takes the old one's place, clock and output nets.
 Registers that the release netlist lacks are new and are always taken. Every cone is traced back to
 registers, input ports and tie cells. Net and gate names of the two netlists differ, so a cone input is
 named by the register pin or port that drives it, which keeps its name in the routed database.
@@ -80,11 +81,21 @@ def main():
 
     # Changed registers: new ones, and release registers named in the list
     changed = set()
+    replaced = {}
     with open(registers_path) as registers:
         for line in registers:
-            line = line.split("#")[0].strip()
-            if line:
-                changed.add(line)
+            words = line.split("#")[0].split()
+            if len(words) == 1:
+                changed.add(words[0])
+            elif len(words) == 2:
+                replaced[words[1]] = words[0]
+            elif words:
+                sys.exit(f"cones: {registers_path} line not understood: {line.strip()}")
+    for new, old in sorted(replaced.items()):
+        if old not in release or old in patched or new not in patched or new in release:
+            sys.exit(f"cones: {old} -> {new} is not a release register replaced by a patched one")
+        if not is_register(patched[new]["cell"]):
+            sys.exit(f"cones: {new} is no register")
     targets = []
     new_registers = []
     for name, instance in sorted(patched.items()):
@@ -99,8 +110,16 @@ def main():
         if name not in release or name not in patched:
             sys.exit(f"cones: {name} is not a register of both netlists")
 
-    # Trace every cone back to registers, ports and ties
+    # A replacing register drives the nets of the register that it replaces
     references = {}
+    for new, old in replaced.items():
+        for pin, net in patched[new]["pins"].items():
+            if is_output(pin):
+                if pin not in release[old]["pins"]:
+                    sys.exit(f"cones: {old} has no pin {pin} for {new}")
+                references[net] = f"pin {database_name(old)} {pin}"
+
+    # Trace every cone back to registers, ports and ties
     gates = []
     pending = [patched[target]["pins"]["D"] for target in targets]
     while pending:
@@ -142,7 +161,8 @@ def main():
 
     with open(output_path, "w") as output:
         output.write(f"# Cone edits for the functional ECO, written by flow/functional_eco_cones.py from {patched_path}\n")
-        output.write(f"# {len(targets)} registers ({len(new_registers)} new), {len(gates)} gates\n")
+        output.write(f"# {len(targets)} registers ({len(new_registers)} new, {len(replaced)} of them replacing), "
+                     f"{len(gates)} gates\n")
         for name in sorted(gates):
             instance = patched[name]
             output.write(f"gate eco_{name} {instance['cell']}\n")
@@ -150,17 +170,21 @@ def main():
                 output.write(f"connect eco_{name} {pin} {references[net]}\n")
         for name in new_registers:
             instance = patched[name]
-            clock_net = instance["pins"]["CLK"]
-            clock_driver = drivers.get(clock_net)
-            clock = "port clk" if clock_driver is None else f"gate {database_name(clock_driver[0])}"
-            output.write(f"register {database_name(name)} {instance['cell']} {clock}\n")
+            if name in replaced:
+                output.write(f"replace {database_name(replaced[name])} {database_name(name)} {instance['cell']}\n")
+            else:
+                clock_net = instance["pins"]["CLK"]
+                clock_driver = drivers.get(clock_net)
+                clock = "port clk" if clock_driver is None else f"gate {database_name(clock_driver[0])}"
+                output.write(f"register {database_name(name)} {instance['cell']} {clock}\n")
             for pin, net in sorted(instance["pins"].items()):
                 if pin != "CLK":
                     output.write(f"connect {database_name(name)} {pin} {references[net]}\n")
         for name in targets:
             if name in release:
                 output.write(f"reconnect {database_name(name)} D {references[patched[name]['pins']['D']]}\n")
-    print(f"cones: {len(targets)} registers ({len(new_registers)} new), {len(gates)} gates -> {output_path}")
+    print(f"cones: {len(targets)} registers ({len(new_registers)} new, {len(replaced)} of them replacing), "
+          f"{len(gates)} gates -> {output_path}")
 
 
 if __name__ == "__main__":

@@ -477,6 +477,10 @@ foreach net [$block getNets] {
     }
   }
 }
+set placed_cells {}
+foreach name [dict keys $cells] {
+  dict set placed_cells [string map {\\ {}} $name] 1
+}
 dict for {name inst} $near {
   set net [$block findNet $name]
   odb::dbWire_destroy [$net getWire]
@@ -583,7 +587,10 @@ while {1} {
     }
 
     # Check around the new wires
-    # Marks of one net alone, or between pending nets, are the router's own, which it has passed.
+    # Marks of one net alone, or between pending nets, are the router's own, which it has passed. A mark
+    # between a held wire and a cell of a listed net names no pending net: in run 16 an M2 corner spacing
+    # between a held clock leaf and a new flop's obstruction passed here and failed sign-off. So a cell of
+    # a listed net counts as pending.
     set size 20000
     set cells {}
     foreach net [dict values $pending] {
@@ -618,12 +625,24 @@ while {1} {
     set paired 0
     foreach mark $marks {
       # split keeps the escapes of bus indices in the names
-      set names [lmap word [split [string range $mark 5 end]] {
+      set words [split [string range $mark 5 end]]
+      set names [lmap word $words {
         expr {[string match net:* $word] ? [string range $word 4 end] : [continue]}
       }]
+      set insts {}
+      foreach word $words {
+        if {[string match inst:* $word]} {
+          lappend insts [string range $word 5 end]
+        } elseif {[string match iterm:* $word]} {
+          lappend insts [string range $word 6 [expr {[string last / $word] - 1}]]
+        }
+      }
       set routed [lmap name $names {expr {[dict exists $pending $name] ? $name : [continue]}}]
       set others [lmap name $names {expr {[dict exists $pending $name] ? [continue] : $name}}]
-      if {[llength $routed] == 0 || [llength $others] == 0} continue
+      set on_cells [lmap name $insts {
+        expr {[dict exists $placed_cells [string map {\\ {}} $name]] ? $name : [continue]}
+      }]
+      if {([llength $routed] == 0 && [llength $on_cells] == 0) || [llength $others] == 0} continue
       incr paired
       foreach name $names {
         dict set next $name 1

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   dict set instances $name $master
   if {[string match SDF* $master]} {
     dict set scan_flops $name 0
-  } elseif {[string match DFFASR* $master]} {
+  } elseif {[string match DFF* $master]} {
     dict set reset_flops $name 0
   }
 }

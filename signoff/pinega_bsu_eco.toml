@@ -1,5 +1,5 @@
-# Release 1.2: the STATUS full-scale flags and revision 2, made as a functional ECO on release 1.1's routed
-# database. make eco-src writes the patched sources from eco/release-1.2.patch, and make eco builds the rest.
+# Release 1.2: the STATUS full-scale flags, revision 2 and reset synchronizers that assert on a clock edge,
+# made as a functional ECO on release 1.1's routed database. make eco-src writes the patched sources from eco/release-1.2.patch, and make eco builds the rest.
 include = ["signoff/pinega_bsu.limits.toml", "signoff/power_sources.toml"]
 name = "pinega_bsu_eco"
 design = "build/pinega_bsu_eco/src/design.json"
@@ -32,9 +32,10 @@ figure = "cell_area_um2"
 max = 10800
 
 # Release 1.1's final database, against which the ECO may add only its own cells
-# The ten new flops join the clock tree as sinks of existing leaf drivers, and the fifteen gates of release
-# 1.1's read-data cones that the patch left without a load are swept. make eco-frozen-check holds this list to
-# what the patch stage removed. A bus bit's brackets are matched by '*'.
+# The ten new flops join the clock tree as sinks of existing leaf drivers. The six reset synchronizer flops
+# are replaced by flops without asynchronous clear on the same clock nets. The gates of release 1.1 that the
+# patch left without a load are swept. make eco-frozen-check holds this list to what the patch stage removed.
+# A bus bit's brackets are matched by '*'.
 [frozen]
 start = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -44,6 +45,18 @@ except = [
   "u_ingress.r9_panel$_DFF_P_",
   "u_regs.status_clip0$_SDFF_PN0_",
   "u_regs.status_clip1$_SDFF_PN0_",
+  "u_reset_sync.first_flop$_DFF_PN0_",
+  "u_reset_sync.reset_out_n$_DFF_PN0_",
+  "u_cdc.u_cfg_reset_sync.first_flop$_DFF_PN0_",
+  "u_cdc.u_cfg_reset_sync.reset_out_n$_DFF_PN0_",
+  "u_cdc.u_port_reset_sync.first_flop$_DFF_PN0_",
+  "u_cdc.u_port_reset_sync.reset_out_n$_DFF_PN0_",
+  "u_reset_sync.first_flop$_DFF_P_",
+  "u_reset_sync.reset_out_n$_DFF_P_",
+  "u_cdc.u_cfg_reset_sync.first_flop$_DFF_P_",
+  "u_cdc.u_cfg_reset_sync.reset_out_n$_DFF_P_",
+  "u_cdc.u_port_reset_sync.first_flop$_DFF_P_",
+  "u_cdc.u_port_reset_sync.reset_out_n$_DFF_P_",
   "_112180_",
   "_112181_",
   "_112182_",
@@ -60,7 +73,7 @@ except = [
   "_112198_",
   "_112199_",
 ]
-reason = "the release 1.2 flag flops are new sinks of the clock tree, and the swept gates drove only the old read data of ID and STATUS"
+reason = "the release 1.2 flag flops are new sinks of the clock tree, the reset synchronizer flops are replaced in place on their own clock nets, and the swept gates drove only the old read data of ID and STATUS and the old synchronizers' clear and data"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -87,16 +100,14 @@ reason = "held from a request start to the next, and taken only behind the synch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_flop", "u_reset_sync.reset_out_n"]
-modes = ["func"]
-reason = "asynchronous at the pin, into the compute domain's reset synchronizer"
+to = ["u_reset_sync.first_flop"]
+reason = "asynchronous at the pin, into the first flop of the compute domain's reset synchronizer, in both modes"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cdc.u_cfg_reset_sync.first_flop", "u_cdc.u_cfg_reset_sync.reset_out_n", "u_cdc.u_port_reset_sync.first_flop", "u_cdc.u_port_reset_sync.reset_out_n"]
-modes = ["func"]
-reason = "asynchronous at the pin, into the reset synchronizers of the register port's two halves"
+to = ["u_cdc.u_cfg_reset_sync.first_flop", "u_cdc.u_port_reset_sync.first_flop"]
+reason = "asynchronous at the pin, into the first flops of the reset synchronizers of the register port's two halves, in both modes"
 
 # Scan
 [[inserted]]
