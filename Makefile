@@ -17,7 +17,7 @@ include flow/functional_eco.mk
 include tb/bench.mk
 
 # What CI runs on every landing
-test: model-test vectors-check function eco-vectors-check eco-bench place-ci check-floorplan early reset-x
+test: model-test vectors-check function eco-vectors-check eco-bench eco-reset-sync place-ci check-floorplan early reset-x
 
 # Reference model and generated cases
 model-test:
@@ -106,7 +106,7 @@ signoff: finish
 	done; \
 	if $(MAKE) eco-handoff; then echo "make signoff: eco and eco-handoff passed"; else echo "make signoff: eco or eco-handoff FAILED"; status=1; fi; \
 	signoff run $(ECO_CONFIG) --record --out build/signoff/pinega_bsu_eco -j $(SIGNOFF_CORES) || status=1; \
-	for check in eco-power-groups eco-frozen-check eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-negatives; do \
+	for check in eco-power-groups eco-frozen-check eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-reset-sync eco-negatives; do \
 	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status

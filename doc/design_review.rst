@@ -111,7 +111,8 @@ Second review
        near a ``clk`` edge can violate setup and store 0 or 15, and a request that lingers after the
        address and data were reset writes a wrong register.
      - high
-     - The compute half takes ``cfg_rst_n`` as a synchronous reset after two synchronizing flops. The
+     - The compute half takes ``cfg_rst_n`` as a synchronous reset after two synchronizing flops, which
+       take the pin's fall as well as its rise from release 1.2 on (row 8 of the release 1.2 ECO section). The
        crossing address, write flag and data are held in flops without reset that change only for a new
        request.
      - ``reset_config`` (the SHIFT write cut in each phase must leave 7 or 8)
@@ -172,7 +173,8 @@ Release 1.2 functional ECO
 
 The ECO plan and its first patch-stage run were read by a reviewer with no part in them. Rows 1 to 5 are the
 faults found in the plan before any ECO design, rows 6 and 7 those found in the detailed design and its first
-run.
+run. Row 8 was found in release 1.1 by reading its reset synchronizers against the interface specification,
+and its fix is part of the release 1.2 ECO.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,17 @@ run.
      - low
      - Names are split on spaces, and the stage stops unless it finds every listed cell.
      - repair stage log (cells open to the repair)
+   * - 8. The reset synchronizers cleared both flops as the pin fell, so the synchronized reset changed
+       with no relation to the clock and reached thousands of data pins and clock-gate enables at
+       different depths of its net. A fall just before an edge could put ``bs_valid`` over a stale or mixed
+       sample, drop ``rpt_data`` to zero under a pending ``rpt_valid``, tear a read or a SHIFT write
+       (the SHIFT case of the second review above), or raise ``cfg_ack`` over a zeroed ``cfg_rdata``.
+       Zero-delay simulation and sign-off's crossing check do not show it.
+     - high
+     - The pin passes through both flops on its fall as on its rise, with no asynchronous clear. Each
+       domain enters reset at the third rising edge after the fall, and the interface specification,
+       integration notes and units say so. The ECO replaces the six synchronizer flops in place on their
+       clock nets.
+     - ``reset_compute`` and ``reset_config`` (the pin falling at several offsets between edges, in traffic
+       and during an access, and the five cases as directed tests), the own ``reset-sync`` run that watches
+       the three synchronizer outputs, sign-off's crossing check (the pin reaches only each first flop)

@@ -325,9 +325,12 @@ modes, because its chain ends on a ``cfg_clk`` flop.
      - 2.0 ns
      - 4 fF
 
-The paths from ``rst_n`` and ``cfg_rst_n`` end at their reset synchronizers. They are bounded by the
-budget plus one ``clk`` period in functional mode (1.4 ns and 2.6 ns) and by the budget plus one tester
-period in scan shift (7.0 ns), without clock latency, and have no hold check.
+The paths from ``rst_n`` and ``cfg_rst_n`` end at the data input of the first flop of their reset
+synchronizers. They are bounded by the budget plus one ``clk`` period in functional mode (1.4 ns and 2.6 ns)
+and by the budget plus one tester period in scan shift (7.0 ns), without clock latency, so that the wire
+from the pin stays short. They have no hold check, because the pins have no timing relation to either
+clock. A pin that changes inside the first flop's setup window can leave it metastable, and the second flop
+gives it a whole cycle to settle.
 
 Every other input was closed with a ``BUFx4_ASAP7_75t_R`` driving it. The two clocks are asynchronous in
 functional mode, and the register port's four-phase handshake crosses between them inside the block, so
@@ -336,10 +339,18 @@ the chip need not balance ``clk`` against ``cfg_clk``.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and reach only the reset synchronizers, so the
 chip's reset nets need no timing relation to either clock. ``rst_n`` resets the compute domain.
 ``cfg_rst_n`` resets the register port, whose configuration half runs on ``cfg_clk`` and whose compute half
-takes ``cfg_rst_n`` through a synchronizer of its own on ``clk``. A domain is in reset from the first rising
-edge of its clock after its pin falls until the second rising edge after the pin rises. Every flop behind
-the synchronizers takes the reset synchronously, so ``clk`` must run while ``rst_n`` is low and ``cfg_clk``
-while ``cfg_rst_n`` is low.
+takes ``cfg_rst_n`` through a synchronizer of its own on ``clk``. Each synchronizer takes the fall and the
+rise of its pin through two flops without asynchronous clear, so its output changes only just after a
+rising edge of its clock, and every flop and clock gate behind it takes the reset on an ordinary timed
+path. A domain is therefore in reset from the third rising edge of its clock after its pin falls until the
+second rising edge after the pin rises. ``clk`` must run while ``rst_n`` is low and ``cfg_clk`` while
+``cfg_rst_n`` is low, and a reset pin must stay low across at least two rising edges of every clock that
+takes it (``cfg_rst_n``: two of ``cfg_clk`` and two of ``clk``). A shorter pulse may act or not.
+
+Release 1.1's synchronizers clear both flops asynchronously, so its domains enter reset at the first rising
+edge after the fall. A fall just before an edge can then reach some flops and clock gates before that edge
+and others after it, which can put a stale sample or a zero report on the outputs or tear a register
+written at that moment. Use release 1.2.
 
 The table counts the rising edges of each port's clock after the reset pin rises, E1 being the first. A
 rise close to a clock edge may be taken at that edge or the next one, which moves every count by one
@@ -352,21 +363,21 @@ cycle.
      - After ``rst_n`` alone
      - After ``cfg_rst_n`` alone
    * - ``in_*``
-     - Samples are ignored from the first ``clk`` edge after the fall to E2. The first sample is taken at
+     - Samples are ignored from the third ``clk`` edge after the fall to E2. The first sample is taken at
        E3.
      - Not affected.
    * - ``bs_*``
-     - ``bs_valid`` is low from the first ``clk`` edge after the fall. The sample taken at E3 is on the pins
+     - ``bs_valid`` is low from the third ``clk`` edge after the fall. The sample taken at E3 is on the pins
        from E10, and the receive block takes it at E11.
      - Not affected.
    * - ``rpt_*``
-     - ``rpt_valid`` is low and ``rpt_data`` is zero from the first ``clk`` edge after the fall. The first
+     - ``rpt_valid`` is low and ``rpt_data`` is zero from the third ``clk`` edge after the fall. The first
        report belongs to a window that closed after the reset. With one sample at E3 and a slot change at
        E4, the earliest case, ``rpt_valid`` rises at E132 at six lanes (E162 at eight).
      - Not affected.
    * - ``cfg_req``, ``cfg_ack``
      - A request waits through the reset without acknowledge and is served at E3 of ``clk``.
-     - ``cfg_ack`` and ``cfg_rdata`` are low from the first ``cfg_clk`` edge after the fall. A request held
+     - ``cfg_ack`` and ``cfg_rdata`` are low from the third ``cfg_clk`` edge after the fall. A request held
        through the reset or raised in the first cycle after it is taken at E3 of ``cfg_clk``, and
        ``cfg_ack`` rises at E7 (with ``clk`` at 1.0 GHz).
 

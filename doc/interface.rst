@@ -37,10 +37,13 @@ Clocks and resets
      - in, out
      - Sixteen scan chains. ``scan_out`` is low in functional mode.
 
-Each reset is synchronized by two flops in its own domain. A domain is in reset from the first rising
-edge of its clock after its reset pin falls until the second rising edge after the pin rises. The first
-transfer is accepted at the third rising edge after the pin rises. The exact behaviour of each reset
-alone is given in `Resets`_.
+Each reset pin passes through two flops of its own domain, on its fall and on its rise alike. A domain is in
+reset from the third rising edge of its clock after its reset pin falls until the second rising edge after
+the pin rises. The first transfer is accepted at the third rising edge after the pin rises. A reset pin must
+stay low across at least two rising edges of every clock that takes it: ``rst_n`` two of ``clk``, and
+``cfg_rst_n`` two of ``cfg_clk`` and two of ``clk``. The exact behaviour of each reset alone is given in
+`Resets`_. Release 1.1 enters reset at the first rising edge after the fall, because its synchronizers clear
+asynchronously.
 
 Sample input
 ------------
@@ -420,14 +423,15 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - Every register of the register map returns to its reset value, windows and sums are emptied, and
-       samples and reports in flight are lost. ``bs_valid`` and ``rpt_valid`` go low at the first rising edge of
-       ``clk`` after ``rst_n`` falls and stay low until samples arrive again. ``in_valid`` is ignored during the
+       samples and reports in flight are lost. ``bs_valid`` and ``rpt_valid`` go low at the third rising edge of
+       ``clk`` after ``rst_n`` falls and stay low until samples arrive again. Up to that edge the block works
+       as usual, and a report that is transferred before it is a whole report. ``in_valid`` is ignored during the
        reset. A register access that arrives during the reset waits without acknowledge and is served after
        it. An acknowledge already given is kept until the master lowers ``cfg_req``, so no access is served
        twice.
    * - ``cfg_rst_n`` alone
-     - The register port returns to idle. ``cfg_ack`` and ``cfg_rdata`` go low, and no access is accepted until
-       the reset ends. An access in flight is either performed completely or not at all. Its register keeps
+     - The register port returns to idle. ``cfg_ack`` and ``cfg_rdata`` go low together at the third rising
+       edge of ``cfg_clk`` after ``cfg_rst_n`` falls, and no access is accepted until the reset ends. An access in flight is either performed completely or not at all. Its register keeps
        either the old or the new value, never another. The master repeats it after the reset. The compute
        domain and its registers are not affected.
 

@@ -113,7 +113,9 @@ acknowledge each pass two synchronizing flops, and the address, write flag, writ
 held stable in flops that change only between accesses. Those held buses are bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. ``rst_n`` and ``cfg_rst_n`` are each
 synchronized in their own domain. ASAP7's scan flops have no asynchronous reset, so every other flop takes
-the synchronized reset as a synchronous one. The compute half of the handshake takes ``cfg_rst_n`` after two
+the synchronized reset as a synchronous one. The synchronizers therefore take the pin's fall through both
+flops as well, with no asynchronous clear: an output that fell with the pin would reach the loads at
+different depths of the reset net, some before a clock edge and some after it. The compute half of the handshake takes ``cfg_rst_n`` after two
 synchronizing flops, so a compute reset never drops an acknowledge that the configuration side has seen.
 
 Large register groups sit behind ``ICGx1_ASAP7_75t_R`` clock gates through ``bsu_clock_gate``. The DFT and
@@ -122,8 +124,8 @@ and the capture registers and the selector datapath by the selector's schedule. 
 ``scan_en`` as its test enable.
 
 The ``clk`` tree is our own (flow/clock_tree.tcl) and is built from the leaves up. Each clock gate's
-registers are taken in scan chain order and cut into groups of at most 24 flops within 24 um, and every group gets its
-own copy of the gate, with the same enable and test enable, at the group's centroid. Ungated registers get
+registers are taken in scan chain order and cut into groups of at most 24 flops within 24 um, and every
+group gets its own copy of the gate, with the same enable and test enable, at the group's centroid. Ungated registers get
 a buffer per group in the same way. So every flop sits exactly one leaf driver below the tree, whether its
 gate clocks 12 flops or 524, and the big gates of the DFT columns and the egress no longer hang deep
 subtrees under one cell. Above the leaf drivers an H-tree cuts them into four parts of equal count per

@@ -72,8 +72,10 @@ Resets and scan
 ---------------
 
 ASAP7's scan flops have no asynchronous reset, so every flop outside the reset synchronizers uses the
-synchronized reset as a synchronous reset. ``bsu_reset_sync`` asserts its output asynchronously and
-releases it on the second rising edge. Every clock gate takes ``scan_en`` as its test enable, and its
+synchronized reset as a synchronous reset. ``bsu_reset_sync`` passes the pin through two flops on both
+edges, so its output changes only just after a rising edge and reaches every load on a timed path. It
+asserts at the second rising edge after the pin falls and releases at the second after it rises, and the
+loads act on the next edge. In release 1.1 it clears both flops asynchronously. Every clock gate takes ``scan_en`` as its test enable, and its
 enable must include the reset so that a synchronous reset acts on gated registers.
 
 Unit ports
@@ -83,7 +85,8 @@ Widths are in bits. A complex 16-bit value is 32 bits with I in the low half. An
 256 bits with element k at ``[32k +: 32]``.
 
 ``bsu_reset_sync``
-  ``clk``, ``reset_in_n`` (raw pin), ``reset_out_n``. Two flops with asynchronous reset.
+  ``clk``, ``reset_in_n`` (raw pin), ``reset_out_n``. Two flops without reset, the pin on the first one's data
+  input.
 
 ``bsu_sync #(WIDTH)``
   ``clk``, ``data_in``, ``data_out``. Two flops without reset per bit.

@@ -13,7 +13,8 @@ ECO_CONFIG = signoff/pinega_bsu_eco.toml
 ECO_THREADS ?= 8
 
 .PHONY: eco-src eco-bench eco-synth eco-patch eco eco-handoff eco-views eco-vectors-check eco-function \
-  eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-negatives eco-frozen-check eco-power-groups
+  eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-reset-sync eco-negatives eco-frozen-check \
+  eco-power-groups
 
 # Patched sources
 # The copy is made again only when the patch or a copied file changes by content. patch runs without fuzz, so
@@ -31,6 +32,7 @@ $(ECO_SRC)/patch.sha: flow-force
 	  patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) && \
 	  mv $(ECO_WORK)/patch.sha.new $@ && echo "eco-src: patched sources written"; fi
 
+RELEASE_RTL = $(shell cd $(FLOW_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL = $(shell test -f $(ECO_SRC)/design.json && cd $(FLOW_ROOT) && python3 -c \
   'import json, sys; print(" ".join("$(FLOW_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
 
@@ -166,6 +168,11 @@ eco-check-targets:
 eco-reset-x: eco-src
 	RESET_X_RTL='$(ECO_RTL)' scripts/reset_x.sh
 
+# The three synchronized resets may change only at a rising edge of their own clocks. The bench cannot see
+# them, since it may not reach inside the block.
+eco-reset-sync: eco-src
+	RESET_SYNC_RTL='$(ECO_RTL)' RESET_SYNC_TB=$(ECO_SRC)/tb/reset_sync_tb.sv scripts/reset_sync.sh
+
 # Each own check once on a bad input made from the ECO block, and the [frozen] list check on a list that
 # lacks the first swept gate. The floorplan check's bad input comes from release 1.1's placed database, which
 # the ECO shares.
@@ -177,6 +184,11 @@ eco-negatives:
 	if python3 -c "$$ECO_FROZEN_CHECK" build/negatives_eco/pinega_bsu_eco.toml $(ECO_RESULTS)/eco_removed_cells.txt; then \
 	  echo "NEGATIVES FAIL eco-frozen-check passed a [frozen] list without a swept gate"; exit 1; fi
 	@echo "eco-negatives: eco-frozen-check refused the short list"
+	if RESET_SYNC_RTL='$(RELEASE_RTL)' RESET_SYNC_TB=$(ECO_SRC)/tb/reset_sync_tb.sv RESET_SYNC_BUILD=build/negatives_eco/reset_sync \
+	  scripts/reset_sync.sh > build/negatives_eco/reset_sync.log 2>&1; then \
+	  echo "NEGATIVES FAIL reset-sync passed release 1.1's synchronizers"; exit 1; fi
+	grep -q "^RESET-SYNC FAIL u_reset_sync.reset_out_n went to 0 at .*, not at a rising edge of clk" build/negatives_eco/reset_sync.log
+	@echo "eco-negatives: reset-sync refused release 1.1's synchronizers"
 
 # Power by cause, from the ECO's sign-off run
 eco-power-groups:

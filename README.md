@@ -132,6 +132,7 @@ inputs, and every check refused its bad input).
 | --- | --- | --- |
 | scripts/scan_shift.sh | a shift simulation (Verilator, cells from Liberty) of the final netlist through all 16 chains of the scan definition | `scan-shift` |
 | scripts/reset_x.sh | a four-state run (Icarus) in which no control output is unknown once both resets have acted | `reset-x` |
+| scripts/reset_sync.sh | release 1.2: an Icarus run of the RTL in which each reset pin falls and rises at many points between clock edges, in traffic and during register accesses, and each of the three synchronized resets may change only at a rising edge of its own clock (the bench may not reach inside the block) | `eco-reset-sync`; its bad input is release 1.1's synchronizer, in `eco-negatives` |
 | scripts/check_targets.tcl | utilization against 54 %, the 2:1 outline with the long edge west, SLVT share at most 25 % of cells, clock skew (own limit: 10 % of the period), mean clk insertion at SS at most 350 ps, the 16 chains' lengths and their port links (at most 60 um), and on the routed block at most 73,500 cells, 3,000 hold buffers and 1,800 tree cells | `check-targets` |
 | scripts/check_slices.tcl | exit criterion 2: every scripted register in its band and order after routing, with the slices rebuilt from the netlist | `check-slices` |
 | scripts/check_floorplan.tcl | macros, pins, keep-outs and rows of the globally placed database, in CI | `check-floorplan` |
