@@ -137,11 +137,13 @@ puts "eco: [llength $new_cells] new cells, [llength $new_registers] of them regi
 # Sweep
 # A gate whose outputs drive nothing is removed, and then the gates before it, until every gate left drives
 # something. Registers, clock gates and macros stay.
-set pending $reconnected
+# A net can come twice (a tie on two pins of one replaced flop), so the list holds names and a swept net is
+# looked up again.
+set pending [lmap net $reconnected {$net getName}]
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  set net [$block findNet [lindex $pending 0]]
   set pending [lrange $pending 1 end]
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
   set driver NULL
   set loads 0
   foreach iterm [$net getITerms] {
@@ -165,7 +167,7 @@ while {[llength $pending]} {
     set input [$iterm getNet]
     if {$input ne "NULL" && [$iterm isInputSignal]} {
       mark_changed $input
-      lappend pending $input
+      lappend pending [$input getName]
     }
   }
   lappend removed "[$driver getName] $master"
