@@ -295,7 +295,8 @@ Release 1.2 functional ECO
 --------------------------
 
 Release 1.2 adds the full-scale flags STATUS.CLIP0 and CLIP1 and reads 0x42535502 in ID (see the interface
-specification, section Full-scale flags). Release 1.1 is signed off, so we make the change as a functional
+specification, section Full-scale flags). It also takes the reset synchronizers' assertion onto the clock
+edge (section Clocks and resets above). Release 1.1 is signed off, so we make the change as a functional
 ECO on its final routed database and leave release 1.1 itself as it is: its RTL, bench, model, cases, flow
 and views stay, and ``make`` still rebuilds and judges it. Everything of release 1.2 lives in
 ``eco/`` and ``build/pinega_bsu_eco/``.
@@ -316,7 +317,8 @@ path from a lane flag to the STATUS flops is one cycle: about 250 um of wire fro
 registers in the south, an AND and a seven-input OR.
 
 The read data that the register port captures (``u_cdc.read_hold``) changes in bits 0 and 1 (ID) and 3 and 4
-(STATUS). Nothing else of release 1.1 changes its next state.
+(STATUS). The six reset synchronizer flops lose their asynchronous clear and take the pin on the first
+flop's data input. Nothing else of release 1.1 changes its next state.
 
 Patch
 ~~~~~
@@ -326,7 +328,8 @@ fuzz to a copy in ``build/pinega_bsu_eco/src``, and ``make eco-synth`` synthesiz
 release 1.1's settings. No tool computes the patch from two netlists, and ABC maps a changed RTL into a
 structurally different netlist (5,502 of 11,330 registers have a cone that differs in structure, though not in
 function), so the changed registers are named by hand in ``eco/changed_registers.txt``: the four
-``read_hold`` bits. ``flow/functional_eco_cones.py`` takes the fan-in cone of those and of every new register
+``read_hold`` bits, and the six synchronizer flops, each paired with the patched flop that replaces it
+(synthesis names them ``$_DFF_PN0_`` in release 1.1 and ``$_DFF_P_`` now). ``flow/functional_eco_cones.py`` takes the fan-in cone of those and of every new register
 from the patched netlist, back to registers, ports and tie cells. Register names match between the netlists,
 gate and net names do not, so a cone input is named by the register pin or port that drives it. Buffers are
 passed through, since synthesis buffers the high-fanout L1 outputs, and copying those trees would add about
@@ -338,7 +341,11 @@ Patch stage
 
 ``flow/functional_eco.tcl`` creates the cells in release 1.1's final database, reconnects the four
 ``read_hold`` inputs and sweeps every gate that then drives nothing (15 in the first run). The new flops are
-the scan twins of what synthesis mapped (SDFHx1).
+the scan twins of what synthesis mapped (SDFHx1). A replacing synchronizer flop (``DFFHQNx1``, narrower than
+release 1.1's ``DFFASRHQNx1``) is created on the old flop's origin and orientation, takes the old one's clock
+net and output net, and the old flop is removed. Its clock branch keeps its sink count, and it stays out of
+the chains, renamed in the scan definition's ``nonscan`` lines. The old flops' clear and tie nets go to the
+sweep.
 
 Each new flop is clocked from the nearest leaf driver of its own branch: the L2 gate's copies in its lane,
 or the ``clk`` leaf buffers for the panel and STATUS flops. The tree stage cuts leaf groups of at most 24
@@ -364,8 +371,8 @@ unchanged net becomes a special net with its wires as special wires, only the ch
 their wiring is put back into the database. The changed nets are the new nets, the nets that gained or lost a
 pin (cone inputs, clock leaves, scan links, scan enables) and the inputs of swept gates. The router does not
 check its new wires against every rule of the held shapes, so after each round the block is checked in
-20 um boxes around the new wires, and a held net in a mark with a new wire is routed again in the next
-round. A round's detailed route stops after 8 iterations, because a violation against a held wire does not
+20 um boxes around the new wires, and a held net in a mark with a new wire, or with a pin or obstruction
+of a cell on a changed net, is routed again in the next round. A round's detailed route stops after 8 iterations, because a violation against a held wire does not
 go away with more of them, and the stage allows 16 rounds. In run 16 the 589 nets took 14 rounds, and
 sign-off counted 842 rerouted nets.
 

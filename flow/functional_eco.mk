@@ -146,7 +146,7 @@ listed = set(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])
 removed = [line.split() for line in open(sys.argv[2]) if line.strip()]
 swept = set(words[0] for words in removed if words[1:] not in (["spacer"], ["replaced"]))
 replaced = set(words[0].replace("\\", "") for words in removed if words[1:] == ["replaced"])
-gates = set(name for name in listed if re.fullmatch(r"_\d+_", name))
+gates = set(name for name in listed if re.fullmatch(r"_\d+_|input\d+", name))
 if gates != swept:
     sys.exit(f"eco-frozen-check: the patch swept {sorted(swept - gates)} that [frozen] does not list, and [frozen] lists {sorted(gates - swept)} that it did not sweep")
 if replaced - listed:
