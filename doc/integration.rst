@@ -441,6 +441,30 @@ the same I. For example::
     ...
     nonscan u_reset_sync.reset_out_n$_DFF_PN0_ clk
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's routed block, so it fits the chip exactly where release 1.1 does. Its
+outline, pins, pin order, supply straps and clock tree are release 1.1's, and sign-off's frozen check holds
+them to it. What the chip sees change is:
+
+* ID reads 0x42535502, and STATUS bits 3 and 4 are the full-scale flags CLIP0 and CLIP1 (interface
+  specification, Full-scale flags). Software that masks STATUS to bits 0 to 2 and 8 to 10 sees no change.
+* Each domain enters reset at the third rising edge of its clock after its reset pin falls, not the first,
+  and a reset pin must stay low across two rising edges of every clock that takes it (Clocks and resets
+  above). The edges after the pin rises are the same in both releases, and only the edge at which a
+  domain enters reset moves.
+* The scan definition has ten more flops, one in each of chains 4 to 13, so chains 0 to 3 hold 707 flops
+  and chains 4 to 15 hold 708.
+  The six reset synchronizer flops are still outside the chains, under new names (``$_DFF_P_`` in place
+  of ``$_DFF_PN0_``).
+* The timing views, netlists and parasitics are those of the ECO block.
+
+``make eco-handoff`` writes release 1.2's views into ``build/pinega_bsu_eco/handoff/`` in the same way as
+``make handoff`` does for release 1.1, and ``make eco-views`` copies the text views into ``eco/views/``.
+The sign-off configuration ``signoff/pinega_bsu_eco.toml`` compares the committed views with the built
+ones. ``views/`` stays release 1.1's.
+
 Kit limits
 ----------
 

@@ -94,11 +94,20 @@ ifneq ($(abspath $(FLOW_WORK)),$(abspath $(ECO_WORK)))
 # Each stage's start and end, for the time from release 1.1's database to the views
 eco_time = echo "$$(date +%s) $(1) $(2)" >> $(ECO_WORK)/eco_times.txt
 
-eco_route = $(call eco_time,$(basename $(notdir $(3))),start); if [ -s $(2) ]; then \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco_route.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(3))) \
-	    ECO_ROUTE_DB=$(1) ECO_ROUTE_NETS=$(2) ECO_ROUTE_OUT=$(3) ECO_ROUTE_WORK=$(ECO_WORK)/route_$(basename $(notdir $(3))) \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
-	else echo "eco: no nets to route"; cp $(1) $(3); fi; $(call eco_time,$(basename $(notdir $(3))),end)
+# A pass that reaches its round limit leaves unfinished.odb and the nets of its last round, and the next pass
+# starts from them with no partners. The partners that one pass collects grew run 17's pending set from 73 to
+# 107 nets between rounds 9 and 13, while the marks against held wires stayed at 23 to 40 a round.
+ECO_ROUTE_PASSES = 4
+eco_route = $(call eco_time,$(basename $(notdir $(3))),start); \
+	if [ ! -s $(2) ]; then echo "eco: no nets to route"; cp $(1) $(3); else \
+	  stem=$(basename $(notdir $(3))); db=$(1); nets=$(2); pass=1; log=$$stem; work=$(ECO_WORK)/route_$$stem; \
+	  while rm -f $$work/unfinished.odb; ! $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/functional_eco_route.tcl \
+	      RUN_LOG_NAME_STEM=$$log ECO_ROUTE_DB=$$db ECO_ROUTE_NETS=$$nets ECO_ROUTE_OUT=$(3) ECO_ROUTE_WORK=$$work \
+	      ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); do \
+	    if [ ! -f $$work/unfinished.odb ] || [ $$pass -ge $(ECO_ROUTE_PASSES) ]; then exit 1; fi; \
+	    db=$$work/unfinished.odb; nets=$$work/nets.txt; pass=$$((pass + 1)); log=$${stem}_pass$$pass; \
+	    work=$(ECO_WORK)/route_$${stem}_pass$$pass; echo "eco route: pass $$pass from $$db"; \
+	  done; fi; $(call eco_time,$(basename $(notdir $(3))),end)
 
 $(ECO_RESULTS)/eco_2_route.odb: $(ECO_RESULTS)/eco_1_patch.odb $(FLOW_DIR)/functional_eco_route.tcl
 	$(call eco_route,$<,$(ECO_RESULTS)/eco_changed_nets.txt,$@)
