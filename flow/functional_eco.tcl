@@ -36,7 +36,18 @@ proc reference_net {block reference} {
       if {$bterm eq "NULL"} {
         error "eco: no port $name"
       }
-      return [$bterm getNet]
+      # The flow puts a buffer on every input port, so a cone input from a port takes that buffer's
+      # output, as the logic of release 1.1 does. Run 17 wired the reset pins straight to the new flops
+      # and swept their buffers, and sign-off's port_buffers item refused the ports.
+      set net [$bterm getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match input* [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]} {
+          return [[$buffer findITerm Y] getNet]
+        }
+      }
+      return $net
     }
     net {
       set net [$block findNet $name]

@@ -75,10 +75,8 @@ except = [
   "_113543_",
   "_113544_",
   "_113675_",
-  "input68",
-  "input616",
 ]
-reason = "the release 1.2 flag flops are new sinks of the clock tree, the reset synchronizer flops are replaced in place on their own clock nets, and the swept gates drove only the old read data of ID and STATUS, the old synchronizers' data (three inverters) and their clear (the reset pins' input buffers, since the pins now drive the first flops directly)"
+reason = "the release 1.2 flag flops are new sinks of the clock tree, the reset synchronizer flops are replaced in place on their own clock nets, and the swept gates drove only the old read data of ID and STATUS, and the inverters between the old synchronizer flops"
 
 [[macro]]
 name = "fakeram_256x128"
