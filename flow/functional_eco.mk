@@ -88,16 +88,18 @@ endif
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 10
 ECO_ROUTE_ITERATIONS = 8
-ECO_ROUTE_ROUNDS = 16
+ECO_ROUTE_ROUNDS = 8
 
 ifneq ($(abspath $(FLOW_WORK)),$(abspath $(ECO_WORK)))
 # Each stage's start and end, for the time from release 1.1's database to the views
 eco_time = echo "$$(date +%s) $(1) $(2)" >> $(ECO_WORK)/eco_times.txt
 
 # A pass that reaches its round limit leaves unfinished.odb and the nets of its last round, and the next pass
-# starts from them with no partners. The partners that one pass collects grew run 17's pending set from 73 to
-# 107 nets between rounds 9 and 13, while the marks against held wires stayed at 23 to 40 a round.
-ECO_ROUTE_PASSES = 4
+# starts from them with no partners. In run 17 the marks against held wires fell to about 30 by round 6 and
+# stayed there, while the partners that the pass collected grew its pending set from 73 to 107 nets between
+# rounds 9 and 13. A second pass from 83 nets ended with no such mark after 11 rounds. So a pass stops after
+# 8 rounds.
+ECO_ROUTE_PASSES = 6
 eco_route = $(call eco_time,$(basename $(notdir $(3))),start); \
 	if [ ! -s $(2) ]; then echo "eco: no nets to route"; cp $(1) $(3); else \
 	  stem=$(basename $(notdir $(3))); db=$(1); nets=$(2); pass=1; log=$$stem; work=$(ECO_WORK)/route_$$stem; \
