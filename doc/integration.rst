@@ -458,7 +458,8 @@ them to it. What the chip sees change is:
   and chains 4 to 15 hold 708.
   The six reset synchronizer flops are still outside the chains, under new names (``$_DFF_P_`` in place
   of ``$_DFF_PN0_``).
-* The timing views, netlists and parasitics are those of the ECO block.
+* The timing views, netlists and parasitics are those of the ECO block. In run 17's views the clock pins'
+  capacitance and insertion delays equal release 1.1's to within 1 ps.
 
 ``make eco-handoff`` writes release 1.2's views into ``build/pinega_bsu_eco/handoff/`` in the same way as
 ``make handoff`` does for release 1.1, and ``make eco-views`` copies the text views into ``eco/views/``.

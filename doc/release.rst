@@ -4,13 +4,16 @@ Pinega-BSU releases
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 will add the STATUS full-scale flags and ID revision 2 (doc/interface.rst, Full-scale flags) as a
-functional ECO on release 1.1's final database (doc/plan.rst, Release 1.2 functional ECO). Its sources are
-eco/release-1.2.patch, its views eco/views/ and its sign-off configuration signoff/pinega_bsu_eco.toml. Run 16
-(runs/16-release-1.2-eco-first.rst) built it once, stage by stage on release 1.1's build: every goal was met
-(324 cells added, none moved, 842 nets rerouted, 61.76 mW, 10,627 um2) and equivalence with the patched
-netlist passed, but the sign-off run failed one M2 corner spacing and has no recorded figures yet. It is not
-released. Release 1.1 below stays the release, with its views in views/.
+Release 1.2 will add the STATUS full-scale flags and ID revision 2 (doc/interface.rst, Full-scale flags), and
+reset synchronizers whose output changes only just after a clock edge, so that each domain enters reset at
+the third rising edge after its pin falls (doc/interface.rst, Clocks and resets). Both are one functional ECO
+on release 1.1's final database (doc/plan.rst, Release 1.2 functional ECO). Its sources are
+eco/release-1.2.patch, its views eco/views/ and its sign-off configuration signoff/pinega_bsu_eco.toml. Run
+17 (runs/17-release-1.2-reset-mend.rst), a ``make signoff`` from a clean checkout, met every goal (337 cells
+added, none moved, 1,026 nets rerouted, 61.757 mW, 10,626 um2) and passed routing, frozen and equivalence,
+but the ECO's sign-off failed the reset pins' port buffers, which the ECO had swept, and the committed views.
+The patch stage keeps the buffers from fae561f on, and the ECO is to be built again. It is not released.
+Release 1.1 below stays the release, with its views in views/, and run 17 rebuilt it to run 15's figures.
 
 Release 1.1
 -----------

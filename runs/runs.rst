@@ -196,3 +196,12 @@ named. Area is standard cells without taps and fill.
      -
      - 1
      - 71,277, 10,627
+   * - 17 release 1.1 and the release 1.2 ECO with the reset mend, make signoff from a clean checkout
+     - 00dded3 (make signoff; ECO route pass 2 by hand with the recipe's commands, 8140f70)
+     - release 1.1 sign-off (PASS); ECO sign-off (FAIL: electrical port_buffers, rebuilt); every own check passed
+     - +23.0 / +15.2 (sign-off)
+     - 0
+     - +8.2 / +7.9 (sign-off)
+     -
+     - 0 (router), 0 (DRC)
+     - 71,010 / 71,321 placed, 10,598 / 10,626

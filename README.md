@@ -16,34 +16,45 @@ and control in the south.
 
 ## Release 1.2 (in progress, not released)
 
-Release 1.2 adds the STATUS full-scale flags CLIP0 and CLIP1 and reads 0x42535502 in ID (doc/interface.rst,
-Full-scale flags). It is made as a functional ECO on release 1.1's final database, and release 1.1 stays as
-it is: `make` still builds and judges release 1.1 from rtl/, tb/, tests/cases/ and flow/, and its views stay
-in views/. The release 1.2 change to RTL, bench, model and cases is eco/release-1.2.patch, which `make
-eco-src` applies to a copy in build/pinega_bsu_eco/src. `make eco` synthesizes the patched RTL, copies the
-changed cones into release 1.1's database, routes only the changed nets with every other wire held, repairs
-the ECO's own nets and writes the GDS. `make eco-views` writes release 1.2's views into eco/views/, and
-signoff/pinega_bsu_eco.toml judges the result with the same locked limits. doc/plan.rst (Release 1.2
-functional ECO) gives the method.
+Release 1.2 adds the STATUS full-scale flags CLIP0 and CLIP1, reads 0x42535502 in ID (doc/interface.rst,
+Full-scale flags), and mends the reset synchronizers: each reset pin passes through both flops on its fall
+as on its rise, so every synchronized reset changes only just after a clock edge, and each domain enters
+reset at the third rising edge after its pin falls (doc/interface.rst, Clocks and resets). It is made as a
+functional ECO on release 1.1's final database, and release 1.1 stays as it is: `make` still builds and
+judges release 1.1 from rtl/, tb/, tests/cases/ and flow/, and its views stay in views/. The release 1.2
+change to RTL, bench, model and cases is eco/release-1.2.patch, which `make eco-src` applies to a copy in
+build/pinega_bsu_eco/src. `make eco` synthesizes the patched RTL, copies the changed cones into release
+1.1's database (the six synchronizer flops are replaced in place), routes only the changed nets with every
+other wire held, repairs the ECO's own nets and writes the GDS. `make eco-views` writes release 1.2's views
+into eco/views/, and signoff/pinega_bsu_eco.toml judges the result with the same locked limits.
+doc/plan.rst (Release 1.2 functional ECO) gives the method, and doc/integration.rst (Release 1.2) what the
+chip sees change.
 
-Run 16 (runs/16-release-1.2-eco-first.rst) built the ECO once, stage by stage in the working checkout on
-release 1.1's build, not from a clean checkout. Its sign-off run on the ECO block (`signoff run signoff/pinega_bsu_eco.toml`,
-without --record) passed 29 checks, equivalence with the patched netlist and the frozen table among them,
-met every goal, and failed two: routing, with one corner spacing on M2 between a held clock wire and a new
-flop, and record, since runs/signoff.csv has no release 1.2 rows yet. Both stand in signoff/pending. Setup
-is +18.0 ps and hold +7.9 ps. Release 1.2 is not
-signed off and not released.
+Run 17 (runs/17-release-1.2-reset-mend.rst) is the first `make signoff` of both releases from a clean
+checkout beside the locked limits, with an empty build folder, at 00dded3. Release 1.1 rebuilt to run 15's
+figures exactly and ended **SIGNOFF PASS** (29 passed), with every own check passing. The ECO met every goal
+and passed routing, frozen, equivalence and crossings, and every own check on the ECO block passed, but its
+sign-off run failed two items: electrical, because the ECO had swept the input buffers of `rst_n` and
+`cfg_rst_n` and wired the pins straight to the new flops, and rebuilt, because eco/views still held run
+16's views. The patch stage now keeps the buffers (fae561f), eco/views holds run 17's views, and the three
+items stand in signoff/pending. Release 1.2 is not signed off and not released, and the ECO has to be
+built again with fae561f.
 
-| Target | Release 1.1 (run 15) | Release 1.2 target | Run 16 |
+| Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations | FAIL, 29 passed: routing (1 corner spacing), record |
-| cells_added (frozen) | | at most 500 | 324 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations | FAIL, 28 passed: electrical (port buffers of the reset pins), rebuilt (views of run 16) |
+| cells_added (frozen) | | at most 500 | 337 |
 | cells_moved (frozen) | | 0 | 0 |
-| nets_rerouted (frozen) | | at most 2,000 | 842 |
-| power_mw | 61.714 | at most 62.2 | 61.76 |
-| cell_area_um2 | 10,598 | at most 10,800 | 10,627 |
-| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 12 of 708 and 4 of 707, scan-shift passed, 21.1 um |
-| Own checks on the ECO block | pass | check-targets, check-slices, reset-x, negatives | check-targets 14 of 14, check-slices, scan-shift, reset-x, the frozen list and negatives passed |
+| nets_rerouted (frozen) | | at most 2,000 | 1,026 |
+| power_mw | 61.714 | at most 62.2 | 61.757 |
+| cell_area_um2 | 10,598 | at most 10,800 | 10,626 |
+| Setup at SS, hold at FF | +23.0 ps, +8.2 ps | met | +15.2 ps, +7.9 ps |
+| Clock-pin slew at TT, port skew | 54.1 ps, 23.3 ps | at most 60 ps, 50 ps | 54.1 ps, 23.8 ps |
+| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed |
+| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed |
+
+Run 17's ECO took 1 minute to patch, 118 minutes to route in two passes (the first pass ran out of
+rounds), 2 to repair, 5 to route the repair's nets and 1 for the final database and GDS.
 
 ## Release 1.1
 
@@ -58,8 +69,10 @@ in a clone where `signoff` finds the locked limits (its lock item passed), at b6
 **SIGNOFF PASS** (29 passed; frozen, antenna, levels, faults and record not applicable) with every own
 check passing, and `signoff run signoff/pinega_bsu.toml --release` on that build at 574ee49, which adds
 the figures that the first run recorded in runs/signoff.csv and these notes. The release run ended
-**SIGNOFF PASS** (30 passed, its record item among them). doc/release.rst has the
-before-and-after figures and how to rebuild either release.
+**SIGNOFF PASS** (30 passed, its record item among them). Its RTL, bench, cases, flow and views are
+unchanged in this tree (only comments of flow/config.mk differ), so `make signoff` here builds it too: run 17
+did so at 00dded3 from an empty build folder and reproduced every figure in runs/signoff.csv. doc/release.rst
+has the before-and-after figures and how to rebuild either release.
 
 | Figure | Release 1.0 (run 12) | Target | Release 1.1 (run 15) |
 | --- | --- | --- | --- |
@@ -190,11 +203,12 @@ The ASAP7 views are read from the platform at run time and never copied into the
 
 | Command | What it does |
 | --- | --- |
-| `make test` | what CI runs: model checks, the generated cases against the generator, signoff's lock, design, bench, coverage and mutants checks, the flow through global placement with its check, the floorplan check, `signoff run --early` on the placed database, and the four-state reset simulation |
+| `make test` | what CI runs: model checks, the generated cases against the generator, signoff's lock, design, bench, coverage and mutants checks, the same for release 1.2's patched sources (cases, lock, design and bench, and the reset synchronizer run), the flow through global placement with its check, the floorplan check, `signoff run --early` on the placed database, and the four-state reset simulation |
 | `make -f tb/bench.mk bench` | all bench runs in Verilator |
 | `make vectors` | regenerates tests/cases from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow, one stage at a time, each saving its database under build/pinega_bsu |
-| `make signoff` | the flow to GDS (routed-block ECO and threshold-voltage swap included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then the power by cause (power-groups) and each own check: scan-shift, check-slices, check-targets, reset-x, negatives; any failure fails it, after all have run |
+| `make signoff` | release 1.1: the flow to GDS (routed-block ECO and threshold-voltage swap included), the hand-off views, the full sign-off run (recording its figures in runs/signoff.csv), then the power by cause (power-groups) and each own check: scan-shift, check-slices, check-targets, reset-x, negatives; then release 1.2: the functional ECO on that database, its views, its sign-off run (recorded as well) and its own checks (eco-power-groups, eco-frozen-check, eco-scan-shift, eco-check-slices, eco-check-targets, eco-reset-x, eco-reset-sync, eco-negatives); any failure fails it, after all have run |
+| `make eco`, `eco-handoff`, `eco-views` | release 1.2 alone: the ECO stages under build/pinega_bsu_eco (patch, route, repair, route, final), its hand-off views, and its text views copied into eco/views/ |
 | `make negatives` | each own check once on a bad input |
 | `make handoff` | the hand-off views from the final database (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, SDC per mode, pin order, scan definition) and their check |
 | `make views` | `make handoff`, then the text views copied into views/ for a commit |
