@@ -102,7 +102,10 @@ named that input by its port, so the flops were wired to the port nets and the f
 committed views were run 16's, because the ECO's views were built inside this ``make signoff``. Every own
 check on the ECO block passed: eco-power-groups, eco-frozen-check, eco-scan-shift, eco-check-slices,
 eco-check-targets (14 of 14, 71,279 cells, 1,862 hold buffers, 811 tree cells, clk skew 74 and 58 ps, mean
-insertion 343 ps), eco-reset-x and eco-reset-sync.
+insertion 343 ps), eco-reset-x and eco-reset-sync. eco-negatives, the last step, was stopped by a kill that
+was meant for another run's make, so ``make signoff`` ended with status 2. It was then run alone on the same
+build (``make eco-negatives``) and passed: every own check refused its bad input from the ECO block, the
+frozen list check refused a list without a swept gate, and reset-sync refused release 1.1's synchronizers.
 
 .. list-table:: Release 1.2 goals and figures (sign-off, run 17)
    :header-rows: 1

@@ -51,7 +51,7 @@ built again with fae561f.
 | Setup at SS, hold at FF | +23.0 ps, +8.2 ps | met | +15.2 ps, +7.9 ps |
 | Clock-pin slew at TT, port skew | 54.1 ps, 23.3 ps | at most 60 ps, 50 ps | 54.1 ps, 23.8 ps |
 | Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed |
-| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed |
+| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed (negatives run alone after a stray kill stopped it) |
 
 Run 17's ECO took 1 minute to patch, 118 minutes to route in two passes (the first pass ran out of
 rounds), 2 to repair, 5 to route the repair's nets and 1 for the final database and GDS.
