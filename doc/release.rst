@@ -12,7 +12,9 @@ eco/release-1.2.patch, its views eco/views/ and its sign-off configuration signo
 17 (runs/17-release-1.2-reset-mend.rst), a ``make signoff`` from a clean checkout, met every goal (337 cells
 added, none moved, 1,026 nets rerouted, 61.757 mW, 10,626 um2) and passed routing, frozen and equivalence,
 but the ECO's sign-off failed the reset pins' port buffers, which the ECO had swept, and the committed views.
-The patch stage keeps the buffers from fae561f on, and the ECO is to be built again. It is not released.
+The patch stage keeps the buffers from fae561f on. Run 18 (runs/18-release-1.2-port-buffers.rst) built the
+ECO again, and its sign-off run passed every item but record, since no run has yet recorded release 1.2's
+figures. It is not released.
 Release 1.1 below stays the release, with its views in views/, and run 17 rebuilt it to run 15's figures.
 
 Release 1.1

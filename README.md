@@ -36,25 +36,31 @@ figures exactly and ended **SIGNOFF PASS** (29 passed), with every own check pas
 and passed routing, frozen, equivalence and crossings, and every own check on the ECO block passed, but its
 sign-off run failed two items: electrical, because the ECO had swept the input buffers of `rst_n` and
 `cfg_rst_n` and wired the pins straight to the new flops, and rebuilt, because eco/views still held run
-16's views. The patch stage now keeps the buffers (fae561f), eco/views holds run 17's views, and the three
-items stand in signoff/pending. Release 1.2 is not signed off and not released, and the ECO has to be
-built again with fae561f.
+16's views. The patch stage now keeps the buffers (fae561f).
 
-| Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations | FAIL, 28 passed: electrical (port buffers of the reset pins), rebuilt (views of run 16) |
-| cells_added (frozen) | | at most 500 | 337 |
-| cells_moved (frozen) | | 0 | 0 |
-| nets_rerouted (frozen) | | at most 2,000 | 1,026 |
-| power_mw | 61.714 | at most 62.2 | 61.757 |
-| cell_area_um2 | 10,598 | at most 10,800 | 10,626 |
-| Setup at SS, hold at FF | +23.0 ps, +8.2 ps | met | +15.2 ps, +7.9 ps |
-| Clock-pin slew at TT, port skew | 54.1 ps, 23.3 ps | at most 60 ps, 50 ps | 54.1 ps, 23.8 ps |
-| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed |
-| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed (negatives run alone after a stray kill stopped it) |
+Run 18 (runs/18-release-1.2-port-buffers.rst) built the ECO again at 3a42995 on run 17's release 1.1 build
+and committed its views to eco/views. Its sign-off run of the ECO (without --record) passed 30 items,
+electrical, rebuilt, routing, frozen and the goals among them, and failed only record, since
+runs/signoff.csv has no release 1.2 rows yet; that row stands in signoff/pending. Its `make signoff`, the
+ECO's own checks on that block and the release runs did not finish in the session. Release 1.2 is not
+signed off and not released.
+
+| Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 | Run 18 |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both configurations | FAIL, 28 passed: electrical (port buffers of the reset pins), rebuilt (views of run 16) | FAIL, 30 passed: record (no release 1.2 rows) |
+| cells_added (frozen) | | at most 500 | 337 | 337 |
+| cells_moved (frozen) | | 0 | 0 | 0 |
+| nets_rerouted (frozen) | | at most 2,000 | 1,026 | 916 |
+| power_mw | 61.714 | at most 62.2 | 61.757 | 61.757 |
+| cell_area_um2 | 10,598 | at most 10,800 | 10,626 | 10,626 |
+| Setup at SS, hold at FF | +23.0 ps, +8.2 ps | met | +15.2 ps, +7.9 ps | +14.9 ps, +8.0 ps |
+| Clock-pin slew at TT, port skew | 54.1 ps, 23.3 ps | at most 60 ps, 50 ps | 54.1 ps, 23.8 ps | 54.1 ps, 23.6 ps |
+| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed | not run |
+| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed (negatives run alone after a stray kill stopped it) | not run |
 
 Run 17's ECO took 1 minute to patch, 118 minutes to route in two passes (the first pass ran out of
-rounds), 2 to repair, 5 to route the repair's nets and 1 for the final database and GDS.
+rounds), 2 to repair, 5 to route the repair's nets and 1 for the final database and GDS. Run 18 took 2 h 6
+min from the patch stage's start to the views, 103 minutes of it in the route's three passes.
 
 ## Release 1.1
 
