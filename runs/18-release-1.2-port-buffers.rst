@@ -71,6 +71,12 @@ are not part of this record.
      - 0.88 %
      - 0.88 %
 
+The ECO's own checks were then run one by one on this block (``make eco-frozen-check eco-reset-x
+eco-reset-sync eco-check-slices eco-scan-shift eco-check-targets``), and all passed: 18 swept gates and 6
+replaced registers as listed, check-targets 14 of 14 (71,281 cells, 1,862 hold buffers, 811 tree cells,
+16 chains of 707 or 708 flops, port links at most 21.1 um, clk skew 73 and 58 ps, mean insertion 343 ps).
+eco-negatives was not run on this block.
+
 From the patch stage's start to the views took 2 h 6 min: patch 1 min 36 s, route 103 min (and the 6
 minutes of the stopped start), repair 2 min 48 s, second route 7 min 35 s, final and GDS 42 s, views 4 min
 57 s.

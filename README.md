@@ -41,8 +41,10 @@ sign-off run failed two items: electrical, because the ECO had swept the input b
 Run 18 (runs/18-release-1.2-port-buffers.rst) built the ECO again at 3a42995 on run 17's release 1.1 build
 and committed its views to eco/views. Its sign-off run of the ECO (without --record) passed 30 items,
 electrical, rebuilt, routing, frozen and the goals among them, and failed only record, since
-runs/signoff.csv has no release 1.2 rows yet; that row stands in signoff/pending. Its `make signoff`, the
-ECO's own checks on that block and the release runs did not finish in the session. Release 1.2 is not
+runs/signoff.csv has no release 1.2 rows yet; that row stands in signoff/pending. The ECO's own checks,
+each run alone on that block, passed (check-targets 14 of 14, check-slices, scan-shift, reset-x,
+reset-sync, the frozen list), and eco-negatives was not run on it. Its `make signoff` and the release
+runs did not finish in the session. Release 1.2 is not
 signed off and not released.
 
 | Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 | Run 18 |
@@ -55,8 +57,8 @@ signed off and not released.
 | cell_area_um2 | 10,598 | at most 10,800 | 10,626 | 10,626 |
 | Setup at SS, hold at FF | +23.0 ps, +8.2 ps | met | +15.2 ps, +7.9 ps | +14.9 ps, +8.0 ps |
 | Clock-pin slew at TT, port skew | 54.1 ps, 23.3 ps | at most 60 ps, 50 ps | 54.1 ps, 23.8 ps | 54.1 ps, 23.6 ps |
-| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed | not run |
-| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed (negatives run alone after a stray kill stopped it) | not run |
+| Scan | 16 chains of 707 or 708 | within one flop, shifted, port links at most 60 um | 4 of 707 and 12 of 708, scan-shift passed | the same, scan-shift passed, 21.1 um |
+| Own checks on the ECO block | pass | check-targets, check-slices, scan-shift, reset-x, reset-sync, the frozen list, negatives | all passed (negatives run alone after a stray kill stopped it) | all passed but negatives, not run (each check run alone) |
 
 Run 17's ECO took 1 minute to patch, 118 minutes to route in two passes (the first pass ran out of
 rounds), 2 to repair, 5 to route the repair's nets and 1 for the final database and GDS. Run 18 took 2 h 6
