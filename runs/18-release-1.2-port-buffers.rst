@@ -77,6 +77,15 @@ replaced registers as listed, check-targets 14 of 14 (71,281 cells, 1,862 hold b
 16 chains of 707 or 708 flops, port links at most 21.1 um, clk skew 73 and 58 ps, mean insertion 343 ps).
 eco-negatives was not run on this block.
 
+Run 18's ``make signoff`` then ran its release 1.1 part (SIGNOFF PASS, 29 passed, and every own check
+passing) and its release 1.2 part on this ECO block::
+
+    SIGNOFF PASS pinega_bsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS pinega_bsu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+It recorded release 1.2's figures in runs/signoff.csv (committed). Its remaining own checks on the ECO
+block and the release runs on this build were still running when this record was written.
+
 From the patch stage's start to the views took 2 h 6 min: patch 1 min 36 s, route 103 min (and the 6
 minutes of the stopped start), repair 2 min 48 s, second route 7 min 35 s, final and GDS 42 s, views 4 min
 57 s.

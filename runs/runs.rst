@@ -207,7 +207,7 @@ named. Area is standard cells without taps and fill.
      - 71,010 / 71,321 placed, 10,598 / 10,626
    * - 18 release 1.2 ECO with the reset pins' buffers kept, on run 17's release 1.1 build
      - 3a42995 (ECO, views); sign-off run of the ECO alone, without --record
-     - ECO sign-off (FAIL: record only, 30 passed)
+     - ECO sign-off alone (FAIL: record only, 30 passed); make signoff: both configurations SIGNOFF PASS
      - +14.9 (sign-off)
      - 0
      - +8.0 (sign-off)

@@ -41,10 +41,12 @@ sign-off run failed two items: electrical, because the ECO had swept the input b
 Run 18 (runs/18-release-1.2-port-buffers.rst) built the ECO again at 3a42995 on run 17's release 1.1 build
 and committed its views to eco/views. Its sign-off run of the ECO (without --record) passed 30 items,
 electrical, rebuilt, routing, frozen and the goals among them, and failed only record, since
-runs/signoff.csv has no release 1.2 rows yet; that row stands in signoff/pending. The ECO's own checks,
-each run alone on that block, passed (check-targets 14 of 14, check-slices, scan-shift, reset-x,
-reset-sync, the frozen list), and eco-negatives was not run on it. Its `make signoff` and the release
-runs did not finish in the session. Release 1.2 is not
+runs/signoff.csv had no release 1.2 rows. The ECO's own checks, each run alone on that block, passed
+(check-targets 14 of 14, check-slices, scan-shift, reset-x, reset-sync, the frozen list). Run 18's `make
+signoff` then ended **SIGNOFF PASS** for both configurations (release 1.1: 29 passed; release 1.2: 30
+passed) and recorded release 1.2's figures in runs/signoff.csv, so signoff/pending is empty. Its own checks
+on the ECO block and the release runs (`--release`) were still running when this was written, so release
+1.2 is not released. Release 1.2 is not
 signed off and not released.
 
 | Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 | Run 18 |
