@@ -13,8 +13,8 @@ eco/release-1.2.patch, its views eco/views/ and its sign-off configuration signo
 added, none moved, 1,026 nets rerouted, 61.757 mW, 10,626 um2) and passed routing, frozen and equivalence,
 but the ECO's sign-off failed the reset pins' port buffers, which the ECO had swept, and the committed views.
 The patch stage keeps the buffers from fae561f on. Run 18 (runs/18-release-1.2-port-buffers.rst) built the
-ECO again, and its ``make signoff`` ended SIGNOFF PASS in both configurations and recorded release 1.2's
-figures. Its release runs were not complete when this was written, so release 1.2 is not released.
+ECO again, and its ``make signoff`` ended SIGNOFF PASS in both configurations, with every own check
+passing, and recorded release 1.2's figures. Its release runs were not complete when this was written, so release 1.2 is not released.
 Release 1.1 below stays the release, with its views in views/, and run 17 rebuilt it to run 15's figures.
 
 Release 1.1

@@ -83,8 +83,10 @@ passing) and its release 1.2 part on this ECO block::
     SIGNOFF PASS pinega_bsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pinega_bsu_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-It recorded release 1.2's figures in runs/signoff.csv (committed). Its remaining own checks on the ECO
-block and the release runs on this build were still running when this record was written.
+It recorded release 1.2's figures in runs/signoff.csv (committed), every own check on the ECO block passed
+in it (eco-power-groups, eco-frozen-check, eco-scan-shift, eco-check-slices, eco-check-targets, eco-reset-x,
+eco-reset-sync, eco-negatives), and it ended with status 0. The release runs on this build were still
+running when this record was written.
 
 From the patch stage's start to the views took 2 h 6 min: patch 1 min 36 s, route 103 min (and the 6
 minutes of the stopped start), repair 2 min 48 s, second route 7 min 35 s, final and GDS 42 s, views 4 min

@@ -44,9 +44,9 @@ electrical, rebuilt, routing, frozen and the goals among them, and failed only r
 runs/signoff.csv had no release 1.2 rows. The ECO's own checks, each run alone on that block, passed
 (check-targets 14 of 14, check-slices, scan-shift, reset-x, reset-sync, the frozen list). Run 18's `make
 signoff` then ended **SIGNOFF PASS** for both configurations (release 1.1: 29 passed; release 1.2: 30
-passed) and recorded release 1.2's figures in runs/signoff.csv, so signoff/pending is empty. Its own checks
-on the ECO block and the release runs (`--release`) were still running when this was written, so release
-1.2 is not released. Release 1.2 is not
+passed) and recorded release 1.2's figures in runs/signoff.csv, so signoff/pending is empty, and every own
+check of both releases passed in it (exit 0). The release runs (`--release`) were still running when this
+was written, so release 1.2 is not released. Release 1.2 is not
 signed off and not released.
 
 | Target | Release 1.1 (runs 15 and 17) | Release 1.2 target | Run 17 | Run 18 |
