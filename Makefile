@@ -9,15 +9,14 @@ LANES := 6
 
 .DEFAULT_GOAL := test
 PHONY_OWN = negatives
-.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x signoff scan-shift check-slices picture clock-breakdown power-groups sram-lead
+.PHONY: $(PHONY_OWN) power-sources power-sources-check test model-test vectors vectors-check function early check-floorplan reset-x reset-sync signoff scan-shift check-slices picture clock-breakdown power-groups sram-lead
 
 include flow/flow.mk
 include flow/handoff.mk
-include flow/functional_eco.mk
 include tb/bench.mk
 
 # What CI runs on every landing
-test: model-test vectors-check function eco-vectors-check eco-bench eco-reset-sync place-ci check-floorplan early reset-x
+test: model-test vectors-check function reset-sync place-ci check-floorplan early reset-x
 
 # Reference model and generated cases
 model-test:
@@ -49,6 +48,10 @@ check-floorplan: $(FLOORPLAN_CHECK_DB)
 # Four-state reset simulation in Icarus
 reset-x:
 	scripts/reset_x.sh
+
+# Icarus run of the reset synchronizers: each synchronized reset changes only at a rising edge of its clock
+reset-sync:
+	scripts/reset_sync.sh
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FLOW_RESULTS)/6_final.odb
@@ -92,8 +95,7 @@ picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash scripts/layout_picture.tcl
 
-# Full sign-off from a clean checkout, then the project's own checks, for release 1.1 and then for the
-# release 1.2 ECO on it
+# Full sign-off from a clean checkout, then the project's own checks
 # The command's verdict and each own check are all reached and reported, and any failure fails the target.
 # The hand-off views are built first, because sign-off compares the committed ones with them.
 signoff: finish
@@ -101,12 +103,7 @@ signoff: finish
 	$(MAKE) power-sources-check || status=1; \
 	if $(MAKE) handoff; then echo "make signoff: handoff passed"; else echo "make signoff: handoff FAILED"; status=1; fi; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/pinega_bsu -j $(SIGNOFF_CORES) || status=1; \
-	for check in power-groups scan-shift check-slices check-targets reset-x negatives; do \
-	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
-	done; \
-	if $(MAKE) eco-handoff; then echo "make signoff: eco and eco-handoff passed"; else echo "make signoff: eco or eco-handoff FAILED"; status=1; fi; \
-	signoff run $(ECO_CONFIG) --record --out build/signoff/pinega_bsu_eco -j $(SIGNOFF_CORES) || status=1; \
-	for check in eco-power-groups eco-frozen-check eco-scan-shift eco-check-slices eco-check-targets eco-reset-x eco-reset-sync eco-negatives; do \
+	for check in power-groups scan-shift check-slices check-targets reset-x reset-sync negatives; do \
 	  if $(MAKE) $$check; then echo "make signoff: $$check passed"; else echo "make signoff: $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status

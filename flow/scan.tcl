@@ -42,6 +42,13 @@ proc swap_to_scan_twin {block inst twin scan_enable} {
   $scan_flop setDoNotTouch $do_not_touch
 }
 
+# The reset synchronizers' flops (instances of bsu_reset_sync) stay out of the chains. Their first
+# stage samples an asynchronous pin, and a scan flop there would let shift data reset a whole domain
+# at capture. The tester holds both reset pins high, so they hold their domains out of reset in test.
+proc reset_synchronizer_flop {name} {
+  return [string match *reset_sync.* $name]
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
@@ -55,6 +62,10 @@ if {!$placed} {
   set kept {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[reset_synchronizer_flop [$inst getName]]} {
+      lappend kept [list [$inst getName] $master]
+      continue
+    }
     if {[regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} $master -> edge drive flavor]} {
       set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$flavor"]
       if {$twin ne "NULL"} {
@@ -69,13 +80,12 @@ if {!$placed} {
   }
   puts "scan: swapped $swapped flops for scan flops"
 
-  # Only the reset synchronizers stay out of the chains. They need an asynchronous reset, which no scan
-  # flop of the kit has.
+  # Only the reset synchronizers' flops stay out of the chains.
   set stray {}
   foreach entry $kept {
     lassign $entry name master
     puts "scan: kept $name ($master) out of the chains"
-    if {![string match DFFASR* $master]} {
+    if {![reset_synchronizer_flop $name] || ![string match DFF* $master]} {
       lappend stray $name
     }
   }
@@ -105,7 +115,7 @@ if {!$placed} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[string match DFFASR* $master]} {
+    if {[string match DFF* $master] && [reset_synchronizer_flop $name]} {
       lappend nonscan $name
       continue
     }

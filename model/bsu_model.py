@@ -41,6 +41,11 @@ SAMPLE_GUARD = 16
 COUNT_GUARD = 16
 SELECTOR_START = 64
 RESET_GUARD = 64
+
+# rst_n passes two synchronizing flops, so the compute domain takes a reset at
+# the third rising edge of clk after the pin falls. The samples of the first two
+# edges are still taken and are lost in flight.
+RESET_TAKEN = 3
 CUT_MINIMUM = 600
 
 
@@ -247,7 +252,9 @@ class BsuModel:
         self.lanes = lanes
         self.beams = LANE_BEAMS[lanes]
         self.cycle = 0
+        self.reset_from = 0
         self.reset_until = 0
+        self.reset_taken = True
         self.access_in_reset = False
         self.sink = ("on", 100)
         self.beamspace_out = []
@@ -352,6 +359,8 @@ class BsuModel:
     def close(self):
         if not self.open:
             return
+        if not self.reset_taken:
+            raise ModelError(f"cycle {self.cycle}: close between the fall of rst_n and the reset")
         self.end_subband()
         entries = self.entries[self.window]
         reports = []
@@ -375,16 +384,22 @@ class BsuModel:
     # Operations
 
     def in_reset(self):
+        """rst_n has fallen and the compute domain has not left the reset yet."""
         return self.cycle <= self.reset_until
+
+    def domain_in_reset(self):
+        return self.reset_from <= self.cycle <= self.reset_until
 
     def tick(self):
         self.cycle += 1
+        if self.cycle == self.reset_from:
+            self.take_reset()
         self.advance_selector()
 
     def idle(self, cycles):
         for _ in range(cycles):
             self.tick()
-            if self.in_reset():
+            if self.domain_in_reset():
                 continue
             self.idle_count += 1
             if self.idle_time and self.idle_count == self.idle_time and self.idle_known:
@@ -403,9 +418,9 @@ class BsuModel:
 
     def sample(self, tag, word):
         self.tick()
-        if self.in_reset():
-            if self.access_in_reset:
-                raise ModelError(f"cycle {self.cycle}: sample after an access during a reset")
+        if self.in_reset() and self.access_in_reset:
+            raise ModelError(f"cycle {self.cycle}: sample after an access during a reset")
+        if self.domain_in_reset():
             return
         self.check_idle_end()
         self.idle_count = 0
@@ -482,7 +497,10 @@ class BsuModel:
         if self.last_sample_cycle is not None and self.cycle - self.last_sample_cycle < SAMPLE_GUARD:
             raise ModelError(f"cycle {self.cycle}: {what} only {self.cycle - self.last_sample_cycle} "
                              f"cycles after a sample")
+        # An access that meets a compute reset is served after it, even one that
+        # comes before the domain has taken the reset.
         if self.in_reset():
+            self.take_reset()
             self.access_in_reset = True
         if self.open and self.idle_time and self.idle_count:
             lowest = self.idle_count
@@ -577,16 +595,26 @@ class BsuModel:
         return self.budget(self.pending) + ENTRY_LIMIT
 
     def compute_reset(self, cycles):
+        """rst_n is low for the next cycles edges, from the next cycle on."""
+        if cycles < 1:
+            raise ModelError(f"cycle {self.cycle}: compute reset of {cycles} cycles")
         if self.last_close_cycle is not None and self.cycle - self.last_close_cycle < RESET_GUARD:
             raise ModelError(f"cycle {self.cycle}: compute reset right after a close")
+        self.reset_from = self.cycle + RESET_TAKEN
+        self.reset_until = self.cycle + cycles + 2
+        self.reset_taken = False
+        self.access_in_reset = False
+
+    def take_reset(self):
+        if self.reset_taken:
+            return
+        self.reset_taken = True
         if self.pending is not None:
             self.pending.flag = "prefix"
             self.pending.cut_by = "reset"
             self.pending = None
         self.events.append(("segment", None))
         self.reset_compute_domain()
-        self.reset_until = self.cycle + cycles + 2
-        self.access_in_reset = False
 
     def finish(self):
         if self.pending is not None:

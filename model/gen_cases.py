@@ -846,7 +846,9 @@ def case_reset_compute(lanes):
         "is written, (2) with a register read and write arriving during the reset, and (3) with a",
         "sample, then (4) an access, in the first cycle after the reset ends. The windows after each",
         "reset reuse the addresses before it and must start from empty entries and the reset",
-        "values of the registers.",
+        "values of the registers. The domain takes each reset at the third rising edge of clk",
+        "after rst_n falls and leaves it at the second edge after rst_n rises, so samples at the",
+        "first two edges after the fall are taken and then lost in flight.",
     ]
     case = Case("reset_compute", summary, lanes, seed=707)
     rng = case.rng
@@ -868,6 +870,7 @@ def case_reset_compute(lanes):
     case.idle(100)
     case.notes.append("Reset 1 in mid-traffic: rst 5 with samples running through it. The first")
     case.notes.append("sample after it has the tag of the samples before it and must start a subband.")
+    case.notes.append("The two samples taken before the reset reaches the domain are lost in flight.")
     for panel, carrier, subband in chosen[:2]:
         for _ in range(PRB):
             case.sample(1, 1, panel, carrier, subband, channels[panel, carrier, subband].draw(rng))
@@ -930,7 +933,9 @@ def case_reset_config(lanes):
         "by the reset must leave 7 or 8. An access follows each reset at once. The compute",
         "domain runs on unaffected. At the end, a read and a write have cfg_req raised during the",
         "reset and held through its release ('crst hold'): they must be acknowledged exactly as an",
-        "access raised in the first cycle after the reset.",
+        "access raised in the first cycle after the reset. The register port takes cfg_rst_n at",
+        "the third rising edge of each of its clocks after the fall, so cfg_ack and cfg_rdata go",
+        "low at the third cfg_clk edge.",
     ]
     case = Case("reset_config", summary, lanes, seed=808)
     rng = case.rng

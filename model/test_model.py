@@ -150,6 +150,38 @@ def test_empty_close_is_ignored():
     assert model.events == []
 
 
+def test_compute_reset_timing():
+    model = bsu.BsuModel(6)
+    word = uniform(256)
+    tag = bsu.pack_tag(0, 0, 0, 0, 1)
+    model.write(bsu.ADDR_SHIFT, 0x0305)
+    run(model, [tag] * 12, word)
+    model.compute_reset(4)
+    # rst_n is low at edges 1 to 4 after the line, and the domain is in reset at edges 3 to 6
+    run(model, [tag] * 6, word)
+    assert len(model.beamspace_out) == 14
+    assert model.events == [("segment", None)]
+    run(model, [tag] * 12, word)
+    assert len(model.beamspace_out) == 26
+    model.idle(bsu.SAMPLE_GUARD)
+    assert model.read(bsu.ADDR_SHIFT)[0] == [0x808]
+    model.write(bsu.ADDR_CMD, 1)
+    reports = model.events[1][1].reports
+    assert [(report & 0x7F, (report >> 24) & 0xFFFFF) for report in reports] == [(0x01, 24)]
+
+
+def test_access_waits_for_a_pending_reset():
+    model = bsu.BsuModel(6)
+    model.write(bsu.ADDR_SHIFT, 0x0305)
+    model.compute_reset(6)
+    model.idle(1)
+    assert model.read(bsu.ADDR_SHIFT)[0] == [0x808]
+    model.write(bsu.ADDR_SHIFT, 0x0806)
+    model.idle(20)
+    assert model.read(bsu.ADDR_SHIFT)[0] == [0x806]
+    assert model.events == [("segment", None)]
+
+
 def test_registers():
     model = bsu.BsuModel()
     resets = [model.read(address)[0][0] for address in range(8)]

@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: the reset pin passes through two flops on both edges, so the synchronized reset
+// changes only just after a rising edge of its own clock, and every load takes it on an ordinary timed path.
+// It asserts at the second rising edge after the pin falls and releases at the second after it rises.
 module bsu_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
@@ -8,14 +10,9 @@ module bsu_reset_sync (
   logic first_flop;
   logic second_flop;
 
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      first_flop <= 1'b0;
-      second_flop <= 1'b0;
-    end else begin
-      first_flop <= 1'b1;
-      second_flop <= first_flop;
-    end
+  always_ff @(posedge clk) begin
+    first_flop <= reset_in_n;
+    second_flop <= first_flop;
   end
 
   assign reset_out_n = second_flop;

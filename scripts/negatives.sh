@@ -4,6 +4,7 @@
 # reached GDS and make handoff has run.
 # The bad inputs are made here at run time from the final database, its scan definition and the views:
 #   reset-x          the four-state run without its resets (+skip_reset)
+#   reset-sync       the RTL with a reset synchronizer that clears both flops asynchronously on the pin's fall
 #   scan-shift       the scan definition with two neighbouring flops of chain 0 swapped
 #   check-slices     a copy of the database with the first scripted DFT register moved 40 um toward the middle
 #   check-targets    the scan definition with chain 15 left out
@@ -178,6 +179,31 @@ expect_failure() {
   fi
 }
 expect_failure reset-x "RESET-X FAIL" scripts/reset_x.sh +skip_reset
+mkdir -p "$work/async_reset_sync"
+cat > "$work/async_reset_sync/bsu_reset_sync.sv" << 'EOF'
+module bsu_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+  logic first_flop;
+  logic second_flop;
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_flop <= 1'b0;
+      second_flop <= 1'b0;
+    end else begin
+      first_flop <= 1'b1;
+      second_flop <= first_flop;
+    end
+  end
+  assign reset_out_n = second_flop;
+endmodule
+EOF
+async_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+  | sed "s#rtl/bsu_reset_sync.sv#$work/async_reset_sync/bsu_reset_sync.sv#")
+expect_failure reset-sync "RESET-SYNC FAIL u_reset_sync.reset_out_n went to 0 at .*, not at a rising edge of clk" \
+  env RESET_SYNC_RTL="$async_rtl" RESET_SYNC_BUILD="$work/reset_sync" scripts/reset_sync.sh
 expect_failure scan-shift "SCAN-SHIFT FAIL" \
   env SCAN_SHIFT_BUILD="$work/scan_shift" scripts/scan_shift.sh "$database" "$work/swapped_chains.txt"
 expect_failure check-slices "FAIL: u_dft_v.stage2_re" \

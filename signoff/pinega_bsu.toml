@@ -41,16 +41,14 @@ reason = "held from a request start to the next, and taken only behind the synch
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_flop", "u_reset_sync.reset_out_n"]
-modes = ["func"]
-reason = "asynchronous at the pin, into the compute domain's reset synchronizer"
+to = ["u_reset_sync.first_flop"]
+reason = "asynchronous at the pin, into the first flop of the compute domain's reset synchronizer, in both modes"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cdc.u_cfg_reset_sync.first_flop", "u_cdc.u_cfg_reset_sync.reset_out_n", "u_cdc.u_port_reset_sync.first_flop", "u_cdc.u_port_reset_sync.reset_out_n"]
-modes = ["func"]
-reason = "asynchronous at the pin, into the reset synchronizers of the register port's two halves"
+to = ["u_cdc.u_cfg_reset_sync.first_flop", "u_cdc.u_port_reset_sync.first_flop"]
+reason = "asynchronous at the pin, into the first flops of the reset synchronizers of the register port's two halves, in both modes"
 
 # Scan
 [[inserted]]

@@ -53,6 +53,7 @@ module pinega_bsu_tb;
   int     seed = 1;
   int     max_errors = 1;
   int     watchdog_cycles = 200000;
+  bit     directed = 1'b0;
 
   // ports
   logic         clk = 1'b0;
@@ -152,11 +153,54 @@ module pinega_bsu_tb;
   endtask
 
   // clock edge counters
-  int edge_count = 0;
-  int cfg_edge_count = 0;
+  int  edge_count = 0;
+  int  cfg_edge_count = 0;
+  real clk_rise_time = 0.0;
+  real cfg_rise_time = 0.0;
 
-  always @(posedge clk) edge_count++;
-  always @(posedge cfg_clk) cfg_edge_count++;
+  // Each reset pin as the last two rising edges of its clock took it, [0] the last. The pins never
+  // change at a rising edge, so these are the values that the synchronizers take.
+  logic [1:0] rst_taken_low = '0;
+  logic [1:0] cfg_rst_taken_low = '0;
+
+  always @(posedge clk) begin
+    edge_count++;
+    clk_rise_time = $realtime;
+    rst_taken_low = {rst_taken_low[0], rst_n === 1'b0};
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_count++;
+    cfg_rise_time = $realtime;
+    cfg_rst_taken_low = {cfg_rst_taken_low[0], cfg_rst_n === 1'b0};
+  end
+
+  function automatic real clk_edge_time(input int number);
+    return clk_rise_time + (number - edge_count) * clk_period;
+  endfunction
+
+  function automatic real cfg_edge_time(input int number);
+    return cfg_rise_time + (number - cfg_edge_count) * cfg_period;
+  endfunction
+
+  // first rising edge of clk after a time to come
+  function automatic int clk_edge_after(input real moment);
+    return edge_count + $rtoi((moment - clk_rise_time) / clk_period) + 1;
+  endfunction
+
+  // Points of a clock period, after its rising edge, at which the reset pins fall: just after the
+  // edge, a quarter, mid-period, three quarters and 30 ps before the next edge.
+  localparam int FALL_POINTS = 5;
+
+  function automatic real fall_point(input int index, input real period);
+    case (index % FALL_POINTS)
+      0: return 0.020;
+      1: return period * 0.25;
+      2: return period * 0.5;
+      3: return period * 0.75;
+      default: return period - 0.030;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // file reading
@@ -451,8 +495,6 @@ module pinega_bsu_tb;
   int           current_line = 0;
 
   bit           compute_checking = 1'b0;
-  bit           reset_pin_low = 1'b0;
-  int           reset_release_edge = 0;
   bit           reset_edge_prev = 1'b0;
   int           resets_seen = 0;
   int           lost_samples = 0;
@@ -675,18 +717,10 @@ module pinega_bsu_tb;
       if (scan_out !== '0) fail($sformatf("scan_out %04h is not low in functional mode", scan_out));
     end
 
-    // reset state of edge k
-    if (rst_n === 1'b0) begin
-      reset_starts = !reset_pin_low;
-      reset_pin_low = 1'b1;
-      reset_edge = 1'b1;
-    end else if (reset_pin_low) begin
-      reset_pin_low = 1'b0;
-      reset_release_edge = k + 1;
-      reset_edge = 1'b1;
-    end else begin
-      reset_edge = k <= reset_release_edge;
-    end
+    // The compute domain is in reset at edge k when rst_n was taken low at edge k - 2, so from the
+    // third edge after the fall to the second after the rise.
+    reset_edge = rst_taken_low[1];
+    reset_starts = reset_edge && !reset_edge_prev;
 
     // Samples caught in flight are listed in bs.txt and are skipped there.
     if (reset_starts) begin
@@ -721,7 +755,7 @@ module pinega_bsu_tb;
 
   always @(negedge clk) begin
     #(clk_period * 0.375);
-    if (!finished) sample_compute_side(edge_count + 1);
+    if (!finished && !directed) sample_compute_side(edge_count + 1);
   end
 
   // stalled report holds
@@ -737,8 +771,6 @@ module pinega_bsu_tb;
   // register port monitor, observed just before each rising edge of cfg_clk
 
   bit          cfg_checking = 1'b0;
-  bit          cfg_reset_pin_low = 1'b0;
-  int          cfg_reset_release_edge = 0;
   bit          cfg_reset_edge_prev = 1'b0;
   bit          cfg_req_prev = 1'b0;
   bit          cfg_ack_prev = 1'b0;
@@ -761,17 +793,9 @@ module pinega_bsu_tb;
       end
     end
 
-    if (cfg_rst_n === 1'b0) begin
-      if (!cfg_reset_pin_low) cfg_checking = 1'b1;
-      cfg_reset_pin_low = 1'b1;
-      reset_edge = 1'b1;
-    end else if (cfg_reset_pin_low) begin
-      cfg_reset_pin_low = 1'b0;
-      cfg_reset_release_edge = j + 1;
-      reset_edge = 1'b1;
-    end else begin
-      reset_edge = j <= cfg_reset_release_edge;
-    end
+    // in reset from the third cfg_clk edge after the fall to the second after the rise
+    reset_edge = cfg_rst_taken_low[1];
+    if (reset_edge) cfg_checking = 1'b1;
 
     cfg_reset_edge_prev = reset_edge;
     cfg_req_prev = cfg_req === 1'b1;
@@ -781,7 +805,7 @@ module pinega_bsu_tb;
 
   always @(negedge cfg_clk) begin
     #(cfg_period * 0.375);
-    if (!finished) sample_config_side(cfg_edge_count + 1);
+    if (!finished && !directed) sample_config_side(cfg_edge_count + 1);
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -816,12 +840,30 @@ module pinega_bsu_tb;
       default:   rpt_ready = ($urandom % 100) < ready_percent;
     endcase
 
-    if (reset_cycles_left > 0) begin
-      rst_n = 1'b0;
-      reset_cycles_left--;
-    end else begin
-      rst_n = 1'b1;
+    // start_compute_reset lowers rst_n, and this keeps it low for the count of edges
+    if (reset_cycles_left > 0) reset_cycles_left--;
+    else rst_n = 1'b1;
+  endtask
+
+  int compute_resets_started = 0;
+
+  // rst_n falls at the given time after the edge before the one that the next drive_cycle drives, and
+  // stays low for that edge and cycles - 1 more.
+  task automatic start_compute_reset(input int cycles, input real after_edge);
+    int  first_edge = edge_count + ((clk === 1'b1) ? 1 : 2);
+    real delay = clk_edge_time(first_edge - 1) + after_edge - $realtime;
+    if (delay <= 0.0) begin
+      fail($sformatf("rst_n cannot fall %0.3f ns after edge %0d any more", after_edge, first_edge - 1));
+      return;
     end
+    compute_resets_started++;
+    reset_cycles_left = cycles;
+    fork
+      begin
+        #(delay);
+        rst_n = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic idle_cycle(input int line);
@@ -840,9 +882,21 @@ module pinega_bsu_tb;
   // cfg_clk edges from that release to cfg_ack of an access raised in the first cycle after it
   int          first_access_edges = -1;
 
-  // Called at a falling edge of cfg_clk, asserts the reset at once.
-  task automatic pulse_config_reset();
+  int config_resets_started = 0;
+
+  // Delays from a falling edge of cfg_clk for the resets of the cases, in turn: mid-period, three
+  // quarters and 30 ps before the rising edge.
+  function automatic real next_config_fall();
+    int index = 2 + config_resets_started % 3;
+    return fall_point(index, cfg_period) - cfg_period / 2.0;
+  endfunction
+
+  // Lowers cfg_rst_n after the delay and holds it low for three rising edges of cfg_clk. Every caller
+  // starts it at a falling edge of cfg_clk, or at a time that it chose in a directed test.
+  task automatic pulse_config_reset(input real delay);
     cfg_reset_busy = 1'b1;
+    config_resets_started++;
+    if (delay > 0.0) #(delay);
     cfg_rst_n = 1'b0;
     repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
     @(negedge cfg_clk);
@@ -889,7 +943,7 @@ module pinega_bsu_tb;
       @(negedge cfg_clk);
       if (phase == PHASE_HOLD) begin
         cfg_reset_busy = 1'b1;
-        fork pulse_config_reset(); join_none
+        fork pulse_config_reset(next_config_fall()); join_none
         @(negedge cfg_clk);
       end
       raised_edge = cfg_edge_count + 1;
@@ -902,7 +956,7 @@ module pinega_bsu_tb;
         @(negedge cfg_clk);
         if (cfg_ack === 1'b1) $display("NOTE crst req on stim.txt line %0d: cfg_ack already high", line);
         cfg_reset_busy = 1'b1;
-        fork pulse_config_reset(); join_none
+        fork pulse_config_reset(next_config_fall()); join_none
         @(negedge cfg_clk);
         cfg_req = 1'b0;
         repeat_access = 1'b1;
@@ -916,7 +970,7 @@ module pinega_bsu_tb;
 
         if (phase == PHASE_ACK) begin
           cfg_reset_busy = 1'b1;
-          fork pulse_config_reset(); join_none
+          fork pulse_config_reset(next_config_fall()); join_none
           @(negedge cfg_clk);
           cfg_req = 1'b0;
           repeat_access = 1'b1;
@@ -926,7 +980,7 @@ module pinega_bsu_tb;
             @(negedge cfg_clk);
             if (cfg_ack === 1'b1) begin
               cfg_reset_busy = 1'b1;
-              fork pulse_config_reset(); join_none
+              fork pulse_config_reset(next_config_fall()); join_none
               repeat_access = 1'b1;
             end else begin
               $display("NOTE crst drop on stim.txt line %0d: cfg_ack fell within one cycle of cfg_req", line);
@@ -1074,7 +1128,7 @@ module pinega_bsu_tb;
           ready_percent = int'(op.value_a);
         end
         OP_RESET:
-          reset_cycles_left = op.count;
+          start_compute_reset(op.count, fall_point(compute_resets_started, clk_period));
         OP_CFG_RESET: begin
           if (op.count == PHASE_NOW) begin
             while (cfg_reset_busy && !finished) idle_cycle(op.line);
@@ -1082,7 +1136,7 @@ module pinega_bsu_tb;
             fork
               begin
                 @(negedge cfg_clk);
-                pulse_config_reset();
+                pulse_config_reset(next_config_fall());
               end
             join_none
           end else begin
@@ -1145,6 +1199,393 @@ module pinega_bsu_tb;
     end
 
     check_drops();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // directed reset tests
+  //
+  // After the case of reset_compute or reset_config, with the case monitors off. E0 is the first
+  // rising edge of a clock after a reset pin falls, and the domains on that clock are in reset from
+  // E2. Each test lowers the pin at every fall point of the period. S is the clk edge at which the
+  // compute half serves a register access.
+
+  localparam int          TEST_RESET_CYCLES = 4;
+  localparam int          OUTPUT_EDGE = LATENCY - 1;
+  localparam int          SUBBAND_SAMPLES = 12;
+  localparam int          REPORT_WAIT_CYCLES = 2000;
+  localparam int          QUIET_AFTER_RESET = 300;
+  localparam logic [7:0]  ADDR_CTRL = 8'h01;
+  localparam logic [7:0]  ADDR_SHIFT = 8'h02;
+  localparam logic [7:0]  ADDR_IDLE = 8'h03;
+  localparam logic [7:0]  ADDR_STATUS = 8'h05;
+  localparam logic [31:0] STATUS_CLIP0 = 32'h8;
+
+  localparam int MASTER_NORMAL = 0;
+  localparam int MASTER_WITHDRAW = 1;
+  localparam int MASTER_HOLD = 2;
+
+  string directed_test = "";
+  int    directed_checks = 0;
+
+  // Samples of the case before its first compute reset, with their beamspace words from bs.txt
+  logic [11:0]  pair_tag[$];
+  logic [511:0] pair_data[$];
+  logic [11:0]  pair_out_tag[$];
+  logic [511:0] pair_out_beams[$];
+  int           pair_next = 0;
+  int           driven_pair[int];
+
+  task automatic collect_pairs();
+    foreach (ops[i]) begin
+      if (ops[i].kind == OP_RESET) break;
+      if (ops[i].kind == OP_SAMPLE && pair_tag.size() < bs_tags.size()) begin
+        pair_tag.push_back(ops[i].tag);
+        pair_data.push_back(ops[i].data);
+        pair_out_tag.push_back(bs_tags[pair_tag.size() - 1]);
+        pair_out_beams.push_back(bs_beams[pair_tag.size() - 1]);
+        if (pair_out_tag[$] !== ops[i].tag)
+          fail($sformatf("directed tests: bs.txt line %0d does not follow stim.txt line %0d",
+                         bs_lines[pair_tag.size() - 1], ops[i].line));
+      end
+    end
+    if (pair_tag.size() < 2 * SUBBAND_SAMPLES) fail("directed tests: too few samples before the first reset");
+  endtask
+
+  // One clk cycle: drives the pins for the next edge, returns at the falling edge before it with the
+  // outputs of the last edge on the pins, and checks what holds in every cycle.
+  task automatic directed_cycle(input bit valid, input int index, input logic [11:0] tag,
+                                input logic [511:0] data);
+    if (valid && index >= 0) drive_cycle(1'b1, pair_tag[index], pair_data[index], 0);
+    else drive_cycle(valid, tag, data, 0);
+    driven_pair[edge_count + 1] = valid ? index : -1;
+    if (rpt_valid === 1'b1 && rpt_data === '0)
+      fail($sformatf("%s: rpt_valid high over a report of zeros (edge %0d)", directed_test, edge_count));
+  endtask
+
+  task automatic pair_cycle();
+    int index = pair_next;
+    pair_next = (pair_next + 1) % pair_tag.size();
+    directed_cycle(1'b1, index, '0, '0);
+  endtask
+
+  task automatic quiet_cycle();
+    directed_cycle(1'b0, -1, '0, '0);
+  endtask
+
+  // The output registers load a sample at the seventh edge after the one that takes it, so it is on
+  // the pins 8 cycles later. This checks the outputs loaded at edge m.
+  task automatic expect_beamspace(input int m, input bit valid);
+    logic [11:0] tag_seen = {bs_slot, bs_symbol, bs_panel, bs_carrier, bs_subband};
+    int          index = driven_pair.exists(m - OUTPUT_EDGE) ? driven_pair[m - OUTPUT_EDGE] : -1;
+    directed_checks++;
+    if (!valid || index < 0) begin
+      if (bs_valid !== 1'b0) fail($sformatf("%s: bs_valid %b at edge %0d, expected low", directed_test, bs_valid, m));
+      return;
+    end
+    if (bs_valid !== 1'b1 || tag_seen !== pair_out_tag[index] || bs_data !== pair_out_beams[index])
+      fail($sformatf("%s: at edge %0d bs_valid %b tag %03h, expected the sample of edge %0d (tag %03h), %s",
+                     directed_test, m, bs_valid, tag_seen, m - OUTPUT_EDGE, pair_out_tag[index],
+                     beam_difference(bs_data, pair_out_beams[index])));
+  endtask
+
+  // A register access of a directed test, raised at a falling edge of cfg_clk. MASTER_WITHDRAW lowers
+  // cfg_req at the first falling edge after cfg_rst_n falls, and MASTER_HOLD keeps it high until
+  // the configuration reset is over, so that the block takes the request again after the release.
+  bit          master_raised;
+  bit          master_done;
+  int          master_taken_edge;
+  int          master_serve_edge;
+  int          master_ack_edge;
+  logic [31:0] master_rdata;
+
+  task automatic directed_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                 input int mode);
+    int cycles = 0;
+    wait (!cfg_reset_busy);
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+
+    // cfg_req is taken at the next cfg_clk edge and the request level rises at the one after. The
+    // compute half serves the request at the third clk edge after that, when nothing holds it off.
+    master_taken_edge = cfg_edge_count + 1;
+    master_serve_edge = clk_edge_after(cfg_edge_time(master_taken_edge + 1)) + 2;
+    master_raised = 1'b1;
+
+    if (mode == MASTER_HOLD) begin
+      wait (cfg_rst_n === 1'b0);
+      wait (!cfg_reset_busy);
+    end
+    forever begin
+      @(negedge cfg_clk);
+      if (mode == MASTER_WITHDRAW && cfg_rst_n === 1'b0) begin
+        cfg_req = 1'b0;
+        wait (!cfg_reset_busy);
+        master_done = 1'b1;
+        return;
+      end
+      if (cfg_ack === 1'b1) break;
+      if (++cycles > ACK_TIMEOUT_CYCLES) begin
+        fail($sformatf("%s: cfg_ack not raised within %0d cfg_clk cycles", directed_test, ACK_TIMEOUT_CYCLES));
+        return;
+      end
+    end
+    master_ack_edge = cfg_edge_count;
+    master_rdata = cfg_rdata;
+    cfg_req = 1'b0;
+    wait_ack(1'b0, 0);
+    master_done = 1'b1;
+  endtask
+
+  // The flags are cleared before the fork, so that a caller never sees those of the last access.
+  task automatic start_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              input int mode);
+    master_raised = 1'b0;
+    master_done = 1'b0;
+    master_ack_edge = -1;
+    fork directed_access(write, addr, wdata, mode); join_none
+  endtask
+
+  function automatic string edge_label(input string base, input int offset);
+    if (offset == 0) return base;
+    return $sformatf("%s%s%0d", base, (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  task automatic start_config_reset_at(input real moment);
+    if (moment <= $realtime) begin
+      fail($sformatf("%s: cfg_rst_n cannot fall at %0.3f ns any more", directed_test, moment));
+      return;
+    end
+    fork pulse_config_reset(moment - $realtime); join_none
+  endtask
+
+  // Foreground access between tests, with clk idle
+  task automatic settle_register(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    repeat (2 * LATENCY) quiet_cycle();
+    run_access(write, addr, wdata, PHASE_NONE, 0);
+  endtask
+
+  // Samples every cycle: the outputs of E0 and E1 are whole samples of the case, and bs_valid is
+  // low from E2 until the first sample after the reset reaches the output.
+  task automatic test_beamspace_at_reset(input real after_edge);
+    int first;
+    int accept_from;
+    directed_test = $sformatf("beamspace, rst_n falling %0.3f ns after an edge", after_edge);
+    repeat (LATENCY + 4) pair_cycle();
+    start_compute_reset(TEST_RESET_CYCLES, after_edge);
+    first = edge_count + 2;
+    accept_from = first + TEST_RESET_CYCLES + 2;
+    while (!finished && edge_count < accept_from + OUTPUT_EDGE + 4) begin
+      pair_cycle();
+      expect_beamspace(edge_count, edge_count < first + 2 || edge_count >= accept_from + OUTPUT_EDGE);
+    end
+    repeat (LATENCY) quiet_cycle();
+  endtask
+
+  // A report waits with rpt_ready low. It stays on the pins at E0 and E1, rpt_valid and rpt_data
+  // are zero from E2, and no report follows the reset.
+  task automatic test_report_at_reset(input real after_edge);
+    logic [63:0] waiting;
+    int          first;
+    int          cycles = 0;
+    directed_test = $sformatf("report, rst_n falling %0.3f ns after an edge", after_edge);
+    ready_mode = READY_OFF;
+    repeat (SUBBAND_SAMPLES) directed_cycle(1'b1, -1, 12'h012, pair_data[0]);
+    directed_cycle(1'b1, -1, 12'h812, pair_data[1]);
+    while (!finished && rpt_valid !== 1'b1) begin
+      quiet_cycle();
+      if (++cycles > REPORT_WAIT_CYCLES) begin
+        fail($sformatf("%s: no report within %0d cycles of the close", directed_test, REPORT_WAIT_CYCLES));
+        return;
+      end
+    end
+    repeat (4) quiet_cycle();
+    waiting = rpt_data;
+
+    start_compute_reset(TEST_RESET_CYCLES, after_edge);
+    first = edge_count + 2;
+    while (!finished && edge_count < first + TEST_RESET_CYCLES + 4) begin
+      quiet_cycle();
+      directed_checks++;
+      if (edge_count < first + 2) begin
+        if (rpt_valid !== 1'b1 || rpt_data !== waiting)
+          fail($sformatf("%s: at edge %0d rpt_valid %b rpt_data %016h, expected the waiting report %016h until E2 (edge %0d)",
+                         directed_test, edge_count, rpt_valid, rpt_data, waiting, first + 2));
+      end else if (rpt_valid !== 1'b0 || rpt_data !== '0) begin
+        fail($sformatf("%s: at edge %0d rpt_valid %b rpt_data %016h, expected both zero from E2 (edge %0d)",
+                       directed_test, edge_count, rpt_valid, rpt_data, first + 2));
+      end
+    end
+
+    ready_mode = READY_ON;
+    repeat (QUIET_AFTER_RESET) begin
+      quiet_cycle();
+      if (rpt_valid !== 1'b0) begin
+        fail($sformatf("%s: report %016h after the reset emptied the windows (edge %0d)", directed_test,
+                       rpt_data, edge_count));
+        return;
+      end
+    end
+  endtask
+
+  // A read of SHIFT with rst_n falling before E0 = S + from_serve. The compute half serves it
+  // at S unless the domain is in reset there, which it is from E2, so a read with E2 <= S waits and
+  // returns the reset value.
+  task automatic test_read_at_compute_reset(input real after_edge, input int from_serve);
+    int          first;
+    logic [31:0] expected;
+    directed_test = $sformatf("read at a compute reset, rst_n falling %0.3f ns after clk edge %s", after_edge,
+                              edge_label("S", from_serve - 1));
+    settle_register(1'b1, ADDR_SHIFT, 32'h0000_0305);
+    start_access(1'b0, ADDR_SHIFT, '0, MASTER_NORMAL);
+    while (!finished && !master_raised) quiet_cycle();
+    first = master_serve_edge + from_serve;
+    if (edge_count + 2 > first) begin
+      fail($sformatf("%s: edge %0d has passed", directed_test, first - 2));
+      return;
+    end
+    while (!finished && edge_count + 2 < first) quiet_cycle();
+    start_compute_reset(TEST_RESET_CYCLES, after_edge);
+    while (!finished && !master_done) quiet_cycle();
+
+    expected = (first + 2 > master_serve_edge) ? 32'h0000_0305 : 32'h0000_0808;
+    directed_checks++;
+    if (master_rdata !== 32'h0000_0305 && master_rdata !== 32'h0000_0808)
+      fail($sformatf("%s: read %08h, neither the value before the reset (00000305) nor the reset value (00000808)",
+                     directed_test, master_rdata));
+    else if (master_rdata !== expected)
+      fail($sformatf("%s: read %08h, expected %08h with E0 at edge %0d and S at edge %0d", directed_test,
+                     master_rdata, expected, first, master_serve_edge));
+  endtask
+
+  // A write of SHIFT from 0x0707 to 0x0808, cut by cfg_rst_n falling before clk edge
+  // S + from_serve. The compute half of the port is in reset from the third clk edge after the fall,
+  // so the write is served when that edge is S or later. Samples run meanwhile, and each must come
+  // out. Afterwards two full-scale probes of panel 0 show the shift that the lanes use: 16,192
+  // reaches 127 at a shift of 7 and not at 8, and 8,096 reaches it at neither.
+  task automatic test_write_at_config_reset(input real after_edge, input int from_serve);
+    int          first;
+    logic [31:0] expected;
+    logic [31:0] shift;
+    directed_test = $sformatf("SHIFT write at a configuration reset, cfg_rst_n falling %0.3f ns after clk edge %s",
+                              after_edge, edge_label("S", from_serve - 1));
+    settle_register(1'b1, ADDR_SHIFT, 32'h0000_0707);
+    start_access(1'b1, ADDR_SHIFT, 32'h0000_0808, MASTER_WITHDRAW);
+    while (!finished && !master_raised) quiet_cycle();
+    first = master_serve_edge + from_serve;
+    start_config_reset_at(clk_edge_time(first - 1) + after_edge);
+    while (!finished && (!master_done || cfg_reset_busy)) begin
+      pair_cycle();
+      expect_beamspace(edge_count, 1'b1);
+    end
+    repeat (LATENCY + 1) begin
+      quiet_cycle();
+      expect_beamspace(edge_count, 1'b1);
+    end
+
+    settle_register(1'b0, ADDR_SHIFT, '0);
+    shift = access_rdata;
+    expected = (first + 2 >= master_serve_edge) ? 32'h0000_0808 : 32'h0000_0707;
+    directed_checks++;
+    if (shift !== 32'h0000_0707 && shift !== 32'h0000_0808) begin
+      fail($sformatf("%s: SHIFT reads %08h, neither 00000707 nor 00000808", directed_test, shift));
+      return;
+    end
+    if (shift !== expected)
+      fail($sformatf("%s: SHIFT reads %08h, expected %08h with E0 at clk edge %0d and S at %0d", directed_test,
+                     shift, expected, first, master_serve_edge));
+    probe_panel0_shift(16'd2024, shift == 32'h0000_0707);
+    probe_panel0_shift(16'd1012, 1'b0);
+  endtask
+
+  // Every port carries h = value, so beam 0 is 8 x value and every other beam is 0.
+  task automatic probe_panel0_shift(input logic [15:0] value, input bit clip_expected);
+    logic [511:0] ports = '0;
+    for (int port = 0; port < 8; port++) ports[64*port +: 16] = value;
+    settle_register(1'b1, ADDR_STATUS, STATUS_CLIP0);
+    repeat (SUBBAND_SAMPLES) directed_cycle(1'b1, -1, 12'h043, '0);
+    repeat (SUBBAND_SAMPLES) directed_cycle(1'b1, -1, 12'h005, ports);
+    settle_register(1'b0, ADDR_STATUS, '0);
+    directed_checks++;
+    if (access_rdata[3] !== clip_expected)
+      fail($sformatf("%s: beam 0 of %0d on panel 0 %s CLIP0, so the lanes do not round with the shift that SHIFT reads",
+                     directed_test, 8 * value, access_rdata[3] ? "sets" : "leaves"));
+  endtask
+
+  // A read of SHIFT whose acknowledge rises at cfg_clk edge A, with cfg_rst_n falling before
+  // E0 = A + from_ack and cfg_req held. cfg_ack and cfg_rdata follow the handshake up to E1 and are
+  // both zero from E2.
+  task automatic test_ack_at_config_reset(input real after_edge, input int from_ack, input int ack_edges);
+    int          first;
+    int          ack_edge;
+    logic [31:0] held_rdata;
+    directed_test = $sformatf("acknowledge at a configuration reset, cfg_rst_n falling %0.3f ns after cfg_clk edge %s",
+                              after_edge, edge_label("A", from_ack - 1));
+    settle_register(1'b1, ADDR_SHIFT, 32'h0000_0603);
+    held_rdata = cfg_rdata;
+    start_access(1'b0, ADDR_SHIFT, '0, MASTER_HOLD);
+    wait (master_raised);
+    ack_edge = master_taken_edge + ack_edges;
+    first = ack_edge + from_ack;
+    start_config_reset_at(cfg_edge_time(first - 1) + after_edge);
+    while (!finished && cfg_edge_count < first + CFG_RESET_CYCLES + 2) begin
+      logic        ack_expected;
+      logic [31:0] rdata_expected;
+      @(negedge cfg_clk);
+      ack_expected = cfg_edge_count >= ack_edge && cfg_edge_count < first + 2;
+      rdata_expected = (cfg_edge_count >= first + 2) ? '0 : (cfg_edge_count >= ack_edge) ? 32'h0000_0603 : held_rdata;
+      directed_checks++;
+      if (cfg_ack === 1'b1 && cfg_rdata !== 32'h0000_0603)
+        fail($sformatf("%s: cfg_ack high over cfg_rdata %08h at cfg_clk edge %0d", directed_test, cfg_rdata,
+                       cfg_edge_count));
+      else if (cfg_ack !== ack_expected || cfg_rdata !== rdata_expected)
+        fail($sformatf("%s: at cfg_clk edge %0d cfg_ack %b cfg_rdata %08h, expected %b and %08h (A at %0d, E0 at %0d)",
+                       directed_test, cfg_edge_count, cfg_ack, cfg_rdata, ack_expected, rdata_expected, ack_edge,
+                       first));
+    end
+    while (!finished && !master_done) quiet_cycle();
+  endtask
+
+  task automatic run_directed_tests();
+    int ack_edges;
+    if (test_name != "reset_compute" && test_name != "reset_config") return;
+    directed = 1'b1;
+    ready_mode = READY_ON;
+    collect_pairs();
+    if (finished) return;
+    settle_register(1'b1, ADDR_CTRL, 32'h1);
+
+    if (test_name == "reset_compute") begin
+      for (int point = 0; point < FALL_POINTS && !finished; point++)
+        test_beamspace_at_reset(fall_point(point, clk_period));
+      for (int point = 0; point < FALL_POINTS && !finished; point++)
+        test_report_at_reset(fall_point(point, clk_period));
+      for (int point = 0; point < FALL_POINTS && !finished; point++)
+        for (int from_serve = -2; from_serve <= 0 && !finished; from_serve++)
+          test_read_at_compute_reset(fall_point(point, clk_period), from_serve);
+    end else begin
+      // edges from taking cfg_req to raising cfg_ack, as a plain read shows them
+      directed_test = "plain read";
+      start_access(1'b0, ADDR_SHIFT, '0, MASTER_NORMAL);
+      while (!finished && !master_done) quiet_cycle();
+      ack_edges = master_ack_edge - master_taken_edge;
+      for (int point = 0; point < FALL_POINTS && !finished; point++)
+        for (int from_ack = -2; from_ack <= 1 && !finished; from_ack++)
+          test_ack_at_config_reset(fall_point(point, cfg_period), from_ack, ack_edges);
+
+      settle_register(1'b1, ADDR_IDLE, 32'h0005_a5a5);
+      for (int point = 0; point < FALL_POINTS && !finished; point++)
+        for (int from_serve = -3; from_serve <= 0 && !finished; from_serve++)
+          test_write_at_config_reset(fall_point(point, clk_period), from_serve);
+      directed_test = "configuration resets alone";
+      settle_register(1'b0, ADDR_IDLE, '0);
+      if (!finished && access_rdata !== 32'h0005_a5a5)
+        fail($sformatf("%s: IDLE reads %08h after them, not 0005a5a5, so the compute domain was reset",
+                       directed_test, access_rdata));
+    end
+    if (!finished) $display("NOTE directed reset tests: %0d checks", directed_checks);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1232,6 +1673,7 @@ module pinega_bsu_tb;
       run_watchdog();
       apply_resets();
       run_case();
+      if (!finished) run_directed_tests();
       if (!finished) report_results();
     end
     finished = 1'b1;
