@@ -112,7 +112,7 @@ Second review
        address and data were reset writes a wrong register.
      - high
      - The compute half takes ``cfg_rst_n`` as a synchronous reset after two synchronizing flops, which
-       take the pin's fall as well as its rise from release 1.2 on (row 8 of the release 1.2 ECO section). The
+       take the pin's fall as well as its rise from release 1.3 on (row 8 of the release 1.2 ECO section). The
        crossing address, write flag and data are held in flops without reset that change only for a new
        request.
      - ``reset_config`` (the SHIFT write cut in each phase must leave 7 or 8)
@@ -174,7 +174,7 @@ Release 1.2 functional ECO
 The ECO plan and its first patch-stage run were read by a reviewer with no part in them. Rows 1 to 5 are the
 faults found in the plan before any ECO design, rows 6 and 7 those found in the detailed design and its first
 run. Row 8 was found in release 1.1 by reading its reset synchronizers against the interface specification,
-and its fix is part of the release 1.2 ECO.
+and its fix, first made in the release 1.2 ECO, is in release 1.3's RTL. Release 1.2 was not released.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ and its fix is part of the release 1.2 ECO.
      - high
      - The pin passes through both flops on its fall as on its rise, with no asynchronous clear. Each
        domain enters reset at the third rising edge after the fall, and the interface specification,
-       integration notes and units say so. The ECO replaces the six synchronizer flops in place on their
-       clock nets.
+       integration notes and units say so. Release 1.3 has the mend in ``rtl/`` and is laid out again;
+       its six synchronizer flops stay out of the scan chains.
      - ``reset_compute`` and ``reset_config`` (the pin falling at several offsets between edges, in traffic
        and during an access, and the five cases as directed tests), the own ``reset-sync`` run that watches
        the three synchronizer outputs, sign-off's crossing check (the pin reaches only each first flop)

@@ -347,10 +347,10 @@ second rising edge after the pin rises. ``clk`` must run while ``rst_n`` is low 
 ``cfg_rst_n`` is low, and a reset pin must stay low across at least two rising edges of every clock that
 takes it (``cfg_rst_n``: two of ``cfg_clk`` and two of ``clk``). A shorter pulse may act or not.
 
-Release 1.1's synchronizers clear both flops asynchronously, so its domains enter reset at the first rising
-edge after the fall. A fall just before an edge can then reach some flops and clock gates before that edge
-and others after it, which can put a stale sample or a zero report on the outputs or tear a register
-written at that moment. Use release 1.2.
+Releases 1.0 and 1.1 clear both synchronizer flops asynchronously, so their domains enter reset at the
+first rising edge after the fall. A fall just before an edge can then reach some flops and clock gates
+before that edge and others after it, which can put a stale sample or a zero report on the outputs or tear
+a register written at that moment. Release 1.3 mends this.
 
 The table counts the rising edges of each port's clock after the reset pin rises, E1 being the first. A
 rise close to a clock edge may be taken at that edge or the next one, which moves every count by one
@@ -439,32 +439,27 @@ the same I. For example::
     flop u_egress.bs_valid$_SDFF_PN0_ clk 0
     flop u_egress.bs_slot$_DFF_P_ clk 1
     ...
-    nonscan u_reset_sync.reset_out_n$_DFF_PN0_ clk
+    nonscan u_reset_sync.reset_out_n$_DFF_P_ clk
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is an ECO on release 1.1's routed block, so it fits the chip exactly where release 1.1 does. Its
-outline, pins, pin order, supply straps and clock tree are release 1.1's, and sign-off's frozen check holds
-them to it. What the chip sees change is:
+Release 1.3 is release 1.1's design with the reset synchronizers mended, laid out again by the same flow
+from the same floorplan scripts. What the chip sees change is:
 
-* ID reads 0x42535502, and STATUS bits 3 and 4 are the full-scale flags CLIP0 and CLIP1 (interface
-  specification, Full-scale flags). Software that masks STATUS to bits 0 to 2 and 8 to 10 sees no change.
 * Each domain enters reset at the third rising edge of its clock after its reset pin falls, not the first,
   and a reset pin must stay low across two rising edges of every clock that takes it (Clocks and resets
-  above). The edges after the pin rises are the same in both releases, and only the edge at which a
+  above). The edges after the pin rises are the same as in release 1.1, and only the edge at which a
   domain enters reset moves.
-* The scan definition has ten more flops, one in each of chains 4 to 13, so chains 0 to 3 hold 707 flops
-  and chains 4 to 15 hold 708.
-  The six reset synchronizer flops are still outside the chains, under new names (``$_DFF_P_`` in place
-  of ``$_DFF_PN0_``).
-* The timing views, netlists and parasitics are those of the ECO block. In run 17's views the clock pins'
-  capacitance and insertion delays equal release 1.1's to within 1 ps.
+* The reset pins reach the data inputs of the synchronizers' first flops, not asynchronous clears, so the
+  block has no recovery or removal check. The constraints on the pins are unchanged.
+* The six reset synchronizer flops are still outside the scan chains, under new names (``$_DFF_P_`` in
+  place of ``$_DFF_PN0_``).
+* The views are those of the new layout. The outline, the pins and their order, the supply straps and the
+  register map are release 1.1's: ID reads 0x42535501, and STATUS [4:3] read 0.
 
-``make eco-handoff`` writes release 1.2's views into ``build/pinega_bsu_eco/handoff/`` in the same way as
-``make handoff`` does for release 1.1, and ``make eco-views`` copies the text views into ``eco/views/``.
-The sign-off configuration ``signoff/pinega_bsu_eco.toml`` compares the committed views with the built
-ones. ``views/`` stays release 1.1's.
+Release 1.2, which added two full-scale flags to STATUS as an ECO on release 1.1's block, was built but
+not released, and release 1.3 does not have its flags.
 
 Kit limits
 ----------

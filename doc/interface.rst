@@ -42,8 +42,7 @@ reset from the third rising edge of its clock after its reset pin falls until th
 the pin rises. The first transfer is accepted at the third rising edge after the pin rises. A reset pin must
 stay low across at least two rising edges of every clock that takes it: ``rst_n`` two of ``clk``, and
 ``cfg_rst_n`` two of ``cfg_clk`` and two of ``clk``. The exact behaviour of each reset alone is given in
-`Resets`_. Release 1.1 enters reset at the first rising edge after the fall, because its synchronizers clear
-asynchronously.
+`Resets`_.
 
 Sample input
 ------------
@@ -318,8 +317,8 @@ Registers
    * - 0x00
      - ID
      - read only
-     - 0x42535502
-     - Block identifier. [7:0] is the revision: 2 in release 1.2, 1 in release 1.1 (0x42535501).
+     - 0x42535501
+     - Block identifier.
    * - 0x01
      - CTRL
      - read/write
@@ -344,8 +343,7 @@ Registers
      - STATUS
      - see fields
      - 0
-     - [0] SHORT, [1] RANGE, [2] OVERRUN, [3] CLIP0, [4] CLIP1: sticky, write 1 to clear (CLIP0 and CLIP1
-       from release 1.2 on, see `Full-scale flags`_). [8] WINDOW: the window being written.
+     - [0] SHORT, [1] RANGE, [2] OVERRUN: sticky, write 1 to clear. [8] WINDOW: the window being written.
        [9] BUSY: from a close that takes effect until the selector has formed the last report of that
        window (reports still waiting for ``rpt_ready`` do not count). [10] OPEN: a subband was accepted since the last close.
        [8], [9] and [10] are read only.
@@ -365,26 +363,6 @@ change in cycle c changes WINDOW and clears OPEN in cycle c + 3 and sets BUSY in
 that it causes sets OVERRUN and adds to DROPS in cycle c + 5. An idle close counts from the cycle in which
 the count reaches IDLE. A read whose ``cfg_req`` rises in that cycle or later sees the change.
 
-Full-scale flags
-~~~~~~~~~~~~~~~~
-
-Release 1.2 shows at the register port when the rounding to 8 bits reaches full scale, so that the weight
-controller can tell a shift that is too small for the panel. STATUS.CLIP0 (CLIP1) is set when a lane
-accumulates a sample of panel 0 (1) of which any of its four 8-bit values (H I, H Q, V I and V Q, after the
-panel's shift and rounding) is +127 or -128. The six lanes serve beams 0, 1, 2, 5, 6 and 7, so a full-scale
-value of beam 3 or 4 sets nothing. A sample that is not accumulated sets nothing either: a sample of a
-subband rejected as RANGE or SHORT, or of one that started while ENABLE was 0, still reaches ``bs_data`` but
-leaves the flags alone. Release 1.1 has no flags and reads 0 in STATUS [4:3].
-
-For example, at a shift of 8 a value of 32,384 (126.5 x 256) rounds to 127 and sets the flag, while 32,383
-rounds to 126 and does not. At the other end, -32,640 (-127.5 x 256) rounds to -128 and sets it, and -32,639
-rounds to -127. At a shift of 0 every value from 127 up and from -128 down sets it.
-
-A sample on the input pins in cycle c sets its flag in cycle c + 10, two cycles after it is on the
-beamspace output. A read whose ``cfg_req`` rises in cycle c + 10 or later (counted in ``clk``) returns
-the bit set. The flags are cleared only by a write of 1 and by the compute reset. A configuration reset
-keeps them, and a sample that is still in the lanes when the compute reset comes sets nothing.
-
 Where two events meet
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -395,10 +373,6 @@ Where two events meet
      - Outcome
    * - A write of 1 to a STATUS bit and the event that sets it
      - The bit is set. The event is never lost.
-   * - A write of 1 to CLIP0 and a full-scale sample of panel 1 (or the other way round)
-     - The written bit is cleared and the other one is set.
-   * - Full-scale samples of panel 0 and of panel 1 in consecutive cycles, in either order
-     - Each sets its own panel's bit. A sample sets only the bit of its own panel, whatever comes next.
    * - A write to DROPS and an overrun
      - The counter restarts from the new drops.
    * - CMD.CLOSE, the idle close and an ``in_slot`` change

@@ -115,7 +115,9 @@ held stable in flops that change only between accesses. Those held buses are bou
 synchronized in their own domain. ASAP7's scan flops have no asynchronous reset, so every other flop takes
 the synchronized reset as a synchronous one. The synchronizers therefore take the pin's fall through both
 flops as well, with no asynchronous clear: an output that fell with the pin would reach the loads at
-different depths of the reset net, some before a clock edge and some after it. The compute half of the handshake takes ``cfg_rst_n`` after two
+different depths of the reset net, some before a clock edge and some after it. The six synchronizer
+flops stay out of the scan chains: the tester holds both pins high, and a scan flop there would let shift
+data reset a whole domain at capture. The compute half of the handshake takes ``cfg_rst_n`` after two
 synchronizing flops, so a compute reset never drops an acknowledge that the configuration side has seen.
 
 Large register groups sit behind ``ICGx1_ASAP7_75t_R`` clock gates through ``bsu_clock_gate``. The DFT and
@@ -291,11 +293,16 @@ the block places at 68,343 cells (own count, no taps or fill; run 13, the rebuil
 is the planned size. Release 1.0's tree and hold repair then added about 10,000 cells, mostly hold buffers
 on scan and data paths between gated branches of a tree whose branches spread over 150 ps.
 
-Release 1.2 functional ECO
---------------------------
+Release 1.2 functional ECO (not released)
+-----------------------------------------
+
+Release 1.2 was built and signed off by run 18 but not released, and its change is deferred. Release 1.3
+carries only the reset synchronizer mend, in ``rtl/``, as a new layout, and has no full-scale flags. The
+patch, the ECO scripts (``flow/functional_eco*``) and ``signoff/pinega_bsu_eco.toml`` stay in the tree
+outside the build and CI. They run at commit 2b9a2e8, on release 1.1's database, as this section says.
 
 Release 1.2 adds the full-scale flags STATUS.CLIP0 and CLIP1 and reads 0x42535502 in ID (see the interface
-specification, section Full-scale flags). It also takes the reset synchronizers' assertion onto the clock
+specification at commit 2b9a2e8, section Full-scale flags). It also takes the reset synchronizers' assertion onto the clock
 edge (section Clocks and resets above). Release 1.1 is signed off, so we make the change as a functional
 ECO on its final routed database and leave release 1.1 itself as it is: its RTL, bench, model, cases, flow
 and views stay, and ``make`` still rebuilds and judges it. Everything of release 1.2 lives in

@@ -75,7 +75,7 @@ ASAP7's scan flops have no asynchronous reset, so every flop outside the reset s
 synchronized reset as a synchronous reset. ``bsu_reset_sync`` passes the pin through two flops on both
 edges, so its output changes only just after a rising edge and reaches every load on a timed path. It
 asserts at the second rising edge after the pin falls and releases at the second after it rises, and the
-loads act on the next edge. In release 1.1 it clears both flops asynchronously. Every clock gate takes ``scan_en`` as its test enable, and its
+loads act on the next edge. Its two flops stay out of the scan chains. Every clock gate takes ``scan_en`` as its test enable, and its
 enable must include the reset so that a synchronous reset acts on gated registers.
 
 Unit ports

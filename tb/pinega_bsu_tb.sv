@@ -1218,7 +1218,6 @@ module pinega_bsu_tb;
   localparam logic [7:0]  ADDR_SHIFT = 8'h02;
   localparam logic [7:0]  ADDR_IDLE = 8'h03;
   localparam logic [7:0]  ADDR_STATUS = 8'h05;
-  localparam logic [31:0] STATUS_CLIP0 = 32'h8;
 
   localparam int MASTER_NORMAL = 0;
   localparam int MASTER_WITHDRAW = 1;
@@ -1463,8 +1462,7 @@ module pinega_bsu_tb;
   // A write of SHIFT from 0x0707 to 0x0808, cut by cfg_rst_n falling before clk edge
   // S + from_serve. The compute half of the port is in reset from the third clk edge after the fall,
   // so the write is served when that edge is S or later. Samples run meanwhile, and each must come
-  // out. Afterwards two full-scale probes of panel 0 show the shift that the lanes use: 16,192
-  // reaches 127 at a shift of 7 and not at 8, and 8,096 reaches it at neither.
+  // out. SHIFT must then read 0x0707 or 0x0808, the value that the timing of the reset gives.
   task automatic test_write_at_config_reset(input real after_edge, input int from_serve);
     int          first;
     logic [31:0] expected;
@@ -1496,22 +1494,6 @@ module pinega_bsu_tb;
     if (shift !== expected)
       fail($sformatf("%s: SHIFT reads %08h, expected %08h with E0 at clk edge %0d and S at %0d", directed_test,
                      shift, expected, first, master_serve_edge));
-    probe_panel0_shift(16'd2024, shift == 32'h0000_0707);
-    probe_panel0_shift(16'd1012, 1'b0);
-  endtask
-
-  // Every port carries h = value, so beam 0 is 8 x value and every other beam is 0.
-  task automatic probe_panel0_shift(input logic [15:0] value, input bit clip_expected);
-    logic [511:0] ports = '0;
-    for (int port = 0; port < 8; port++) ports[64*port +: 16] = value;
-    settle_register(1'b1, ADDR_STATUS, STATUS_CLIP0);
-    repeat (SUBBAND_SAMPLES) directed_cycle(1'b1, -1, 12'h043, '0);
-    repeat (SUBBAND_SAMPLES) directed_cycle(1'b1, -1, 12'h005, ports);
-    settle_register(1'b0, ADDR_STATUS, '0);
-    directed_checks++;
-    if (access_rdata[3] !== clip_expected)
-      fail($sformatf("%s: beam 0 of %0d on panel 0 %s CLIP0, so the lanes do not round with the shift that SHIFT reads",
-                     directed_test, 8 * value, access_rdata[3] ? "sets" : "leaves"));
   endtask
 
   // A read of SHIFT whose acknowledge rises at cfg_clk edge A, with cfg_rst_n falling before
