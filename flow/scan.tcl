@@ -611,6 +611,60 @@ if {!$placed} {
     }
     lappend near_part($chain) $flop
   }
+  # A chain whose slot of the edge holds no flops would reach its pins only from the far part, 80 um and
+  # more away, and the placement decides which slots those are. So each chain takes the few near flops that
+  # lie nearest its pins, unless it already has them within a port link's limit: first every chain keeps
+  # its own nearest ones, then a chain short of them takes the nearest near flops that no chain keeps.
+  set port_flops 4
+  proc pin_distance {flop chain} {
+    set x [expr {($::flop_x(scan_in$chain) + $::flop_x(scan_out$chain)) / 2}]
+    expr {abs($::flop_x($flop) - $x) + abs($::flop_y($flop) - $::flop_y(scan_in$chain))}
+  }
+  proc by_pin_distance {chain flops} {
+    set keyed {}
+    foreach flop $flops {
+      lappend keyed [list [pin_distance $flop $chain] $flop]
+    }
+    set sorted {}
+    foreach pair [lsort -real -index 0 $keyed] {
+      lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+  }
+  set kept {}
+  set owner {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach flop $near_part($chain) {
+      dict set owner $flop $chain
+    }
+    foreach flop [lrange [by_pin_distance $chain $near_part($chain)] 0 [expr {$port_flops - 1}]] {
+      dict set kept $flop $chain
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set close 0
+    foreach flop $near_part($chain) {
+      if {[pin_distance $flop $chain] <= $::port_limit} {
+        incr close
+      }
+    }
+    if {$close >= $port_flops} continue
+    set free {}
+    dict for {flop from} $owner {
+      if {$from != $chain && ![dict exists $kept $flop]} {
+        lappend free $flop
+      }
+    }
+    foreach flop [lrange [by_pin_distance $chain $free] 0 [expr {$port_flops - $close - 1}]] {
+      set from [dict get $owner $flop]
+      set near_part($from) [lsearch -all -inline -not -exact $near_part($from) $flop]
+      lappend near_part($chain) $flop
+      dict set owner $flop $chain
+      dict set kept $flop $chain
+      puts [format "scan: chain %d takes a flop %.1f um from its pins from chain %d" $chain \
+        [expr {[pin_distance $flop $chain] / double($micron)}] $from]
+    }
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set ::far_length($chain) [expr {$::compute_length($chain) - [llength $near_part($chain)]}]
     if {$::far_length($chain) < 0} {
