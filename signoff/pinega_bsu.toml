@@ -7,7 +7,7 @@ synth = "build/pinega_bsu/results/asap7/pinega_bsu/base/1_2_yosys.v"
 odb = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.odb"
 gds = "build/pinega_bsu/results/asap7/pinega_bsu/base/6_final.gds"
 
-# Release 1.1 goals: area and power recovered in the clock tree and the hold repair
+# Goals set by release 1.1 (area and power recovered in the clock tree and the hold repair), kept since
 [[goal]]
 figure = "cell_area_um2"
 max = 10800

@@ -95,11 +95,13 @@ if {[llength [dict get $scan_outputs cfg_clk]]} {
 }
 
 # Reset pins
-# rst_n and cfg_rst_n are asynchronous at the pin and reach only the reset synchronizers, whose second
-# stage takes up the release. The bound is the port budget plus one clk period, and removal is not timed.
+# rst_n and cfg_rst_n are asynchronous at the pin and reach only the D pins of the reset synchronizers'
+# first flops, whose second flops take up both edges. No flop has an asynchronous clear, so there is no
+# recovery or removal arc. The bound is the port budget plus one clk period: it keeps the pin's wire short
+# and leaves the synchronizer a full period of its own to resolve.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {0.4 * $clk_period + $clk_period}]
 set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] [expr {0.4 * $cfg_clk_period + $clk_period}]
-# Asynchronous reset pins have no hold relation to either clock.
+# An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Crossings between clk and cfg_clk

@@ -89,10 +89,10 @@ set_output_delay {*}$at_cfg_clk -max $port_delay $cfg_outputs
 set_output_delay {*}$at_cfg_clk -min 0 $cfg_outputs
 
 # Reset pins
-# rst_n and cfg_rst_n stay asynchronous at the pin in shift and reach only the reset synchronizers. The
-# bound is the port budget plus one period, and removal is not timed.
+# rst_n and cfg_rst_n stay asynchronous at the pin in shift and reach only the D pins of the reset
+# synchronizers' first flops. The bound is the port budget plus one period.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] [expr {$port_delay + $tester_period}]
-# Asynchronous reset pins have no hold relation to either clock.
+# An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Functional paths between the clocks
