@@ -244,4 +244,5 @@ and its fix, first made in the release 1.2 ECO, is in release 1.3's RTL. Release
        its six synchronizer flops stay out of the scan chains.
      - ``reset_compute`` and ``reset_config`` (the pin falling at several offsets between edges, in traffic
        and during an access, and the five cases as directed tests), the own ``reset-sync`` run that watches
-       the three synchronizer outputs, sign-off's crossing check (the pin reaches only each first flop)
+       the three synchronizer outputs, sign-off's crossing check (the pin reaches only each first flop);
+       for release 1.3, run 20's sign-off (bench on RTL and gates, crossings) and its own checks

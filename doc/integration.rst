@@ -63,21 +63,21 @@ limits). No arc of the views passes through an SRAM, but the SRAM clock pins loa
 their typical capacitance. On run 10's database that moved only the minimum insertion delay of ``clk``,
 so that figure is an estimate in the SS and FF views.
 
-.. list-table:: Clock pins in the timing views of run 15 (rising edge, from the pin, without derate)
+.. list-table:: Clock pins in the timing views of run 20 (rising edge, from the pin, without derate)
    :header-rows: 1
 
    * - Corner
      - ``clk`` capacitance (fF), insertion min to max (ps)
      - ``cfg_clk`` capacitance (fF), insertion min to max (ps)
    * - SS
-     - 1.0, 263 (estimate) to 383
-     - 0.7, 91 to 102
+     - 1.0, 261 (estimate) to 371
+     - 0.7, 81 to 95
    * - TT
-     - 1.1, 208 to 302
-     - 0.7, 67 to 75
+     - 1.0, 206 to 290
+     - 0.8, 60 to 70
    * - FF
-     - 1.1, 177 (estimate) to 257
-     - 0.8, 53 to 59
+     - 1.1, 175 (estimate) to 244
+     - 0.8, 48 to 56
 
 From run 14 on, each clock pin drives one trunk buffer, so its capacitance is that buffer's input; in run 12
 the ``clk`` pin carried 10.3 fF at SS.
@@ -401,7 +401,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``, balanced within one flop (707 or 708
-flops each in run 12). Every flop is a scan flop except the six reset synchronizer flops. The chains are
+flops each in run 20). Every flop is a scan flop except the six reset synchronizer flops. The chains are
 stitched after global placement. The flow lays one loop through all ``clk`` flops, in which every link
 joins two neighbours, opens it next to the ``cfg_clk`` flops and cuts it into the chains in order. The
 ``cfg_clk`` flops close chain 15, behind the block's one lockup latch. To shift, the tester holds
@@ -474,13 +474,12 @@ the chip's DRC and LVS see only its abstract.
 What was run
 ------------
 
-The committed views were made by ``make handoff`` from the final database of run 12, in the clone of the
-release run, and its view check passed. The Liberty files and the abstract were read back into OpenROAD
-on run 10's database. The GDS holds the six SRAMs as empty cells. Not run: timing of a chip against these
-views, a chip router's access to the pins inside the abstract's blockage, and DRC or LVS of the GDS
-outside sign-off.
+The committed views were made by ``make handoff`` from the final database of run 20, in the clone of the
+release run, and its view check passed. The GDS holds the six SRAMs as empty cells. Not run: timing of a
+chip against these views, a chip router's access to the pins inside the abstract's blockage, and DRC or
+LVS of the GDS outside sign-off.
 
-``make check-targets`` holds the final database to the targets that sign-off does not measure. On run 12:
+``make check-targets`` holds the final database to the targets that sign-off does not measure. On run 20:
 
 .. list-table::
    :header-rows: 1
@@ -493,22 +492,22 @@ outside sign-off.
      - die 135.54 x 271.08 um
    * - utilization 54 %, band 51 to 57 %
      - pass
-     - 55.6 %
+     - 54.3 %
    * - SLVT at most 25 % of cells
      - pass
-     - 17.4 % (13,648 of 78,321 cells)
-   * - 16 chains balanced within one flop
+     - 15.8 % (11,473 of 72,394 cells)
+   * - 16 chains balanced within one flop, port links at most 60 um
      - pass
-     - 707 to 708 flops, 11,314 scan flops
+     - 707 to 708 flops, 11,314 scan flops, longest port link 30.5 um
    * - signals on M1 to M7
      - pass
-     - no shape above M7 on 79,170 routed nets
+     - no shape above M7 on 73,772 routed nets
    * - ``clk`` skew at most 100 ps (SS, FF)
      - pass
-     - 83 ps and 60 ps over 11,263 flops
+     - 74 ps and 57 ps over 11,263 flops
    * - ``cfg_clk`` skew at most 400 ps (SS, FF)
      - pass
-     - 7 ps and 6 ps over 57 flops
+     - 12 ps and 7 ps over 57 flops
 
 The specification sets no skew limit. The check holds each clock to 10 % of its period over its flops,
 since the hold repair pays for skew in buffers. The SRAMs are clocked ahead of their lane registers on
@@ -517,13 +516,13 @@ purpose and are not counted.
 Known misses
 ------------
 
-Run 12's sign-off passed every item: setup +16.3 ps at SS, hold +5.3 ps at FF, clock-pin slew 35.2 ps at
-TT against 60, port skew 43.2 ps against 50, IR drop 0.67 %, slew, capacitance, DRC and LVS. What the
+Run 20's sign-off passed every item: setup +5.8 ps at SS, hold +8.7 ps at FF, clock-pin slew 59.6 ps at
+TT against 60, port skew 28.2 ps against 50, IR drop 0.79 %, slew, capacitance, DRC and LVS. What the
 block still misses or leaves unmeasured:
 
 * The figures that rest on the SRAM's typical model are estimates, as said under Kit limits.
-* In release 1.0 the scan port links run up to 351 um, and their hold passes with a 40 ps flow margin; the
-  chip's scan timing should allow for them. From run 14 on, each chain starts and ends within 21 um of its
-  pins, and the margin is gone.
-* The block has about 78,000 placed cells, against the 54,000 that the requirements give; six lanes are
-  the fewest allowed.
+* Each chain starts and ends within 31 um of its pins (run 20), and the shift paths' hold needs no margin of
+  the chip's. In release 1.0 they ran up to 351 um.
+* The block has about 72,400 final cells, against the 54,000 that the requirements give; six lanes are the
+  fewest allowed.
+* The clock-pin slew at TT is 59.6 ps against sign-off's 60 ps, and setup has 5.8 ps left at SS.

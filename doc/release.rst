@@ -1,21 +1,99 @@
 Pinega-BSU releases
 ===================
 
-Release 1.2 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.2 will add the STATUS full-scale flags and ID revision 2 (doc/interface.rst, Full-scale flags), and
-reset synchronizers whose output changes only just after a clock edge, so that each domain enters reset at
-the third rising edge after its pin falls (doc/interface.rst, Clocks and resets). Both are one functional ECO
-on release 1.1's final database (doc/plan.rst, Release 1.2 functional ECO). Its sources are
-eco/release-1.2.patch, its views eco/views/ and its sign-off configuration signoff/pinega_bsu_eco.toml. Run
-17 (runs/17-release-1.2-reset-mend.rst), a ``make signoff`` from a clean checkout, met every goal (337 cells
-added, none moved, 1,026 nets rerouted, 61.757 mW, 10,626 um2) and passed routing, frozen and equivalence,
-but the ECO's sign-off failed the reset pins' port buffers, which the ECO had swept, and the committed views.
-The patch stage keeps the buffers from fae561f on. Run 18 (runs/18-release-1.2-port-buffers.rst) built the
-ECO again, and its ``make signoff`` ended SIGNOFF PASS in both configurations, with every own check
-passing, and recorded release 1.2's figures. Its release runs were not complete when this was written, so release 1.2 is not released.
-Release 1.1 below stays the release, with its views in views/, and run 17 rebuilt it to run 15's figures.
+Release 1.3 is release 1.1's design with the reset synchronizers mended: each reset pin passes through both
+synchronizer flops on its fall as on its rise, with no asynchronous clear, so every synchronized reset
+changes only just after a rising edge of its own clock, and each domain enters reset at the third rising
+edge after its pin falls (doc/interface.rst, Clocks and resets and Resets). The mend is in
+rtl/bsu_reset_sync.sv, and release 1.1's flow laid the block out again from its floorplan scripts. The
+bench, the model and the cases reset_compute and reset_config follow the new timing. The six synchronizer
+flops stay out of the scan chains.
+
+Release 1.3's figures come from run 20 (runs/20-release-1.3.rst), in a clone where
+``signoff`` finds the locked limits: the flow from run 19's synthesis to the views at 79edeaa, then ``make
+signoff`` at 622eff3, which ended SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not
+applicable) with every own check passing, and ``signoff run signoff/pinega_bsu.toml --release`` on the same
+build at the commit that records run 20's figures in runs/signoff.csv (not yet run when this was written). Run 19 (runs/19-release-1.3-first-layout.rst) was the first
+layout of the mend: its chains 6 to 8 had port links of up to 95 um, and the scan stitch now gives each
+chain the near flops nearest its pins.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL. ``bsu_reset_sync`` takes the pin on its first flop's data input, with no asynchronous clear. Each
+  domain enters reset at the third rising edge after its pin falls, not the first, and a reset pin must
+  stay low across two rising edges of every clock that takes it.
+* Bench, model and cases. The bench follows the new timing, drops the reset pins at several points between
+  clock edges and holds five directed tests of the cases that the old synchronizer could break. The cases
+  reset_compute and reset_config are regenerated from the model. ``make reset-sync`` watches the three
+  synchronized resets.
+* Scan. The six synchronizer flops, now plain flops, stay out of the chains by name. A chain whose slot of
+  the south edge holds no flops takes the near flops nearest its pins from its neighbours.
+* Constraints. Only comments changed: the reset pins reach data inputs, so there is no recovery or removal
+  check. The sign-off configuration's reset crossings end at the first flops.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless an own check is named)
+     - Release 1.1 (run 15)
+     - Release 1.3 (run 20)
+   * - Setup slack at SS, hold slack at FF
+     - +23.0 ps, +8.2 ps
+     - +5.8 ps, +8.7 ps
+   * - Clock-pin slew at TT (limit 60 ps), port skew at SS (limit 50 ps)
+     - 54.1 ps, 23.3 ps
+     - 59.6 ps, 28.2 ps
+   * - Power on the workload, cell area
+     - 61.7 mW, 10,598 um2
+     - 62.1 mW, 10,737 um2
+   * - Final cells, hold buffers, tree cells (own check)
+     - 70,968, 1,860, 811
+     - 72,394, 2,094, 818
+   * - ``clk`` insertion at SS, mean (own check)
+     - 344 ps
+     - 335 ps
+   * - Longest scan port link (own check)
+     - 21.1 um
+     - 30.5 um
+   * - Utilization, SLVT share (own check)
+     - 53.9 %, 19.0 %
+     - 54.3 %, 15.8 %
+   * - Static IR drop
+     - 0.88 %
+     - 0.79 %
+   * - Wire length, signal nets
+     - 686,997 um
+     - 745,882 um
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of the release commit, with the tools of the README installed::
+
+    make signoff
+    signoff run signoff/pinega_bsu.toml --release --out build/signoff/release
+
+Run 19 took 1 h 28 min from an empty build folder to the views, on 15 cores beside another run, and run
+20's ``make signoff`` about 50 minutes for the sign-off run and the own checks. The stages pin their thread
+counts.
+
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 added the STATUS full-scale flags and ID revision 2, with the same reset mend, as a functional
+ECO on release 1.1's final database (doc/plan.rst, Release 1.2 functional ECO). Run 17, a ``make signoff``
+from a clean checkout, met every goal but failed two sign-off items, and run 18's ``make signoff`` at
+3a42995 ended SIGNOFF PASS for release 1.1 and for the ECO, with every own check passing
+(runs/18-release-1.2-port-buffers.rst). Its release runs were not completed, and the flags are deferred, so
+release 1.2 was never released. Its patch, scripts and sign-off configuration run at commit 2b9a2e8, where
+its views are in eco/views/.
 
 Release 1.1
 -----------

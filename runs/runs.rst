@@ -214,3 +214,21 @@ named. Area is standard cells without taps and fill.
      -
      - 0 (router), 0 (DRC)
      - 71,323 placed, 10,626
+   * - 19 release 1.3: the reset synchronizer mend laid out by the flow, from an empty build folder
+     - 1d5ce45 (flow and views); sign-off run without --record on the old bench
+     - views; sign-off (FAIL: bench and gatesim on a directed test that needs release 1.2's flags, rebuilt, record; every physical item passed); check-targets FAIL (port links 84 to 95 um)
+     - +6.3 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     -
+     - 0 (router), 0 (DRC)
+     - 10,731 area
+   * - 20 release 1.3 with near flops for every chain, make signoff
+     - 79edeaa (flow, from run 19's synthesis); 622eff3 (views, make signoff)
+     - sign-off (PASS, 29 passed); every own check passed
+     - +5.8 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     -
+     - 0 (router), 0 (DRC)
+     - 72,394 final, 10,737 final area
