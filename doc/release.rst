@@ -12,11 +12,12 @@ rtl/bsu_reset_sync.sv, and release 1.1's flow laid the block out again from its 
 bench, the model and the cases reset_compute and reset_config follow the new timing. The six synchronizer
 flops stay out of the scan chains.
 
-Release 1.3's figures come from run 20 (runs/20-release-1.3.rst), in a clone where
+Release 1.3 is commit ff1aaef. Its figures come from run 20 (runs/20-release-1.3.rst), in a clone where
 ``signoff`` finds the locked limits: the flow from run 19's synthesis to the views at 79edeaa, then ``make
 signoff`` at 622eff3, which ended SIGNOFF PASS (29 passed; frozen, antenna, levels, faults and record not
 applicable) with every own check passing, and ``signoff run signoff/pinega_bsu.toml --release`` on the same
-build at the commit that records run 20's figures in runs/signoff.csv (not yet run when this was written). Run 19 (runs/19-release-1.3-first-layout.rst) was the first
+build at ff1aaef, which ended ``SIGNOFF PASS pinega_bsu: 30 passed``; its record item passed against
+runs/signoff.csv. Run 19 (runs/19-release-1.3-first-layout.rst) was the first
 layout of the mend: its chains 6 to 8 had port links of up to 95 um, and the scan stitch now gives each
 chain the near flops nearest its pins.
 
@@ -75,14 +76,14 @@ Before and after
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout of the release commit, with the tools of the README installed::
+From a clean checkout of commit ff1aaef, with the tools of the README installed::
 
     make signoff
     signoff run signoff/pinega_bsu.toml --release --out build/signoff/release
 
 Run 19 took 1 h 28 min from an empty build folder to the views, on 15 cores beside another run, and run
-20's ``make signoff`` about 50 minutes for the sign-off run and the own checks. The stages pin their thread
-counts.
+20's ``make signoff`` 27 minutes on that build (the views again, the sign-off run and the own checks), and
+the release run 15 minutes. The stages pin their thread counts.
 
 Release 1.2 (not released)
 --------------------------

@@ -67,6 +67,15 @@ Each passed in ``make signoff``:
 - 202 on the SRAM inputs: lane 1 87, lane 2 83, lane 5 31. The write-back registers there are clocked 9.5,
   16.7 and 33.0 ps (mean) after their SRAM at FF.
 
+Release run
+-----------
+
+``signoff run signoff/pinega_bsu.toml --release --out build/signoff/release -j 8`` on the same build at
+ff1aaef, which records run 20's figures in runs/signoff.csv::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pinega_bsu: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Against release 1.1
 -------------------
 

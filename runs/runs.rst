@@ -224,8 +224,8 @@ named. Area is standard cells without taps and fill.
      - 0 (router), 0 (DRC)
      - 10,731 area
    * - 20 release 1.3 with near flops for every chain, make signoff
-     - 79edeaa (flow, from run 19's synthesis); 622eff3 (views, make signoff)
-     - sign-off (PASS, 29 passed); every own check passed
+     - 79edeaa (flow, from run 19's synthesis); 622eff3 (views, make signoff); ff1aaef (release run)
+     - sign-off (PASS, 29 passed), release run (PASS, 30 passed); every own check passed
      - +5.8 (sign-off)
      - 0
      - +8.7 (sign-off)

@@ -34,18 +34,18 @@ between clock edges. `make reset-sync` watches the three synchronized resets in 
 each changes only at a rising edge of its own clock; given the old synchronizer it fails, and the bench's
 two reset runs fail too. The six synchronizer flops stay out of the scan chains.
 
-Release 1.3 is built and judged by run 20 (runs/20-release-1.3.rst) in a clone beside the
+Release 1.3 is commit ff1aaef, built and judged by run 20 (runs/20-release-1.3.rst) in a clone beside the
 locked limits: the flow from run 19's synthesis (run 19 started from an empty build folder) to the views at
 79edeaa, then `make signoff` at 622eff3, which ended **SIGNOFF PASS** (29 passed; frozen, antenna, levels,
 faults and record not applicable) with every own check passing, and `signoff run signoff/pinega_bsu.toml
---release` on that build at the commit that records run 20's figures in runs/signoff.csv (not yet run
-when this was written). Its views are in views/. Run 19, the
+--release` on that build at ff1aaef, which adds run 20's figures in runs/signoff.csv and these notes. The
+release run ended **SIGNOFF PASS** (30 passed, its record item among them). Its views are in views/. Run 19, the
 first layout of the mend, gave three scan chains port links of up to 95 um, and the scan stitch now gives
 each chain the near flops nearest its pins (79edeaa).
 
 | Figure | Release 1.1 (run 15) | Target | Release 1.3 (run 20) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS at the same limits | SIGNOFF PASS, 29 passed |
+| Sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS at the same limits | SIGNOFF PASS, 29 passed; release run 30 passed |
 | Reset synchronizers (own check `reset-sync`) | change with the pin | change only at a rising edge of their clock | passed; fails on the old synchronizer |
 | Setup at SS, hold at FF (sign-off) | +23.0 ps, +8.2 ps | met | +5.8 ps, +8.7 ps |
 | Clock-pin slew at TT (sign-off) | 54.1 ps | at most 60 ps | 59.6 ps |
